@@ -1,0 +1,227 @@
+Natrolite-SNE interface
+=======================
+
+Natrolite-SNE takes point writes and queries from the kNN search unit and
+returns one normal for every accepted query, a fixed number of cycles later.
+Everything here is seen at the ports of ``natrolite_sne`` and is enough to
+verify the block from outside.
+
+Ports
+-----
+
+=================  =========  =====  =========  ===========================================
+port               direction  width  clock      function
+=================  =========  =====  =========  ===========================================
+``core_clk``       input      1                 core clock, 1.125 GHz
+``core_rst_n``     input      1      core_clk   synchronous reset, active low
+``cfg_clk``        input      1                 register clock, ``core_clk`` divided by two
+``axi_aresetn``    input      1      cfg_clk    synchronous reset, active low
+``qry_valid``      input      1      core_clk   query offered
+``qry_ready``      output     1      core_clk   query accepted when both are high
+``qry_data``       input      256    core_clk   query word
+``pw_valid``       input      1      core_clk   point write offered
+``pw_ready``       output     1      core_clk   point write accepted when both are high
+``pw_slot``        input      11     core_clk   window slot
+``pw_point``       input      48     core_clk   point
+``nrm_valid``      output     1      core_clk   normal offered
+``nrm_ready``      input      1      core_clk   normal taken when both are high
+``nrm_data``       output     64     core_clk   normal word
+``axi_awaddr``     input      12     cfg_clk    AXI4-Lite write address
+``axi_awvalid``    input      1      cfg_clk
+``axi_awready``    output     1      cfg_clk
+``axi_wdata``      input      32     cfg_clk    write data
+``axi_wstrb``      input      4      cfg_clk    byte enables
+``axi_wvalid``     input      1      cfg_clk
+``axi_wready``     output     1      cfg_clk
+``axi_bresp``      output     2      cfg_clk    always OKAY (0)
+``axi_bvalid``     output     1      cfg_clk
+``axi_bready``     input      1      cfg_clk
+``axi_araddr``     input      12     cfg_clk    read address
+``axi_arvalid``    input      1      cfg_clk
+``axi_arready``    output     1      cfg_clk
+``axi_rdata``      output     32     cfg_clk    read data
+``axi_rresp``      output     2      cfg_clk    always OKAY (0)
+``axi_rvalid``     output     1      cfg_clk
+``axi_rready``     input      1      cfg_clk
+``scan_en``        input      1                 scan enable, 0 in functional mode
+``scan_in``        input      8                 scan chain inputs
+``scan_out``       output     8                 scan chain outputs, low in the RTL
+=================  =========  =====  =========  ===========================================
+
+Every output is driven straight from a register. A transfer on a valid/ready
+port happens at a rising clock edge at which both signals are high.
+
+Words
+-----
+
+Coordinates are 16-bit two's complement millimeters. A point is
+``{z, y, x}``: x in bits 15:0, y in 31:16 and z in 47:32.
+
+Query word (``qry_data``):
+
+=========  ====================================================
+bits       field
+=========  ====================================================
+47:0       query point ``{z, y, x}``
+223:48     slot of neighbor ``i`` in bits ``48 + 11 i + 10 : 48 + 11 i``
+239:224    valid mask, bit ``224 + i`` for neighbor ``i``
+251:240    tag
+255:252    reserved, ignored
+=========  ====================================================
+
+A slot may appear more than once in a query, and each valid copy counts as a
+neighbor.
+
+Normal word (``nrm_data``):
+
+=========  ====================================================
+bits       field
+=========  ====================================================
+15:0       x component, Q1.14 (16384 is 1.0)
+31:16      y component, Q1.14
+47:32      z component, Q1.14
+59:48      tag of the query
+60         degenerate: fewer than three neighbors were kept
+63:61      zero
+=========  ====================================================
+
+A neighbor is kept when its valid bit is set and its offset from the query
+point is within -2,047 to 2,047 mm on every axis. A degenerate normal has all
+three components zero. The arithmetic is given in the specification (section
+Rotation engine and section Selector), and the reference model gives every
+normal bit for bit.
+
+Normal operation
+----------------
+
+The block works in frames of F = 12 ``core_clk`` cycles (16 when the top is
+built with one lane). ``qry_ready`` can be high only in the first cycle of a
+frame, so at most one query is accepted a frame. The first cycle after a
+``core_rst_n`` release is the first cycle of a frame.
+
+``qry_ready`` is low in a frame when any of these holds:
+
+* intake is disabled (``CONTROL.INTAKE_EN`` is 0),
+* the previous query was a two-frame query (see below) and this is the frame
+  after its acceptance,
+* all Q credits are taken. A credit is taken when a query is accepted and is
+  returned when its normal is transferred. Q is 16 (12 with one lane).
+
+A query whose valid neighbors put more than two in any bank (``slot[2:0]``) is
+a two-frame query. With one lane, only a query with more than 14 valid
+neighbors in one bank is a two-frame query. While no query is a two-frame
+query and ``nrm_ready`` stays high, the block accepts a query every F cycles.
+
+A query accepted at edge A gives its normal on ``nrm_data`` with ``nrm_valid``
+high from edge A + L, where L = 174 (170 with one lane), provided that the
+output is free at that edge: ``nrm_valid`` is low, or the previous normal is
+transferred at that same edge, and no older normal is waiting. While
+``nrm_ready`` stays high this always holds, so every normal has latency L.
+Otherwise the normal waits in order behind the older ones, leaves later, sets
+``STATUS.LATE`` and counts in ``LATE_COUNT``. ``nrm_valid`` and ``nrm_data``
+hold until the transfer.
+
+Point writes
+------------
+
+A point write stores ``pw_point`` in slot ``pw_slot`` of the window.
+``pw_ready`` is low only while the four-entry write buffer is full. At full
+query rate at least two writes a frame are accepted, and one a cycle while no
+gather runs.
+
+A query sees every point write accepted at an earlier edge than the query and
+no point write accepted at the same edge or later.
+
+Registers
+---------
+
+The AXI4-Lite slave has 12-bit addresses and 32-bit data. Address bits 1:0
+are ignored. Unmapped addresses read as zero and ignore writes. Every response
+is OKAY. Byte enables apply to the read-write registers.
+
+======  ===============  ======  ===========  =====================================================
+offset  name             access  reset        fields
+======  ===============  ======  ===========  =====================================================
+0x000   ID               RO      0x534E4531   identification
+0x004   PARAMS           RO      see fields   LANES in 3:0, F in 15:8, D in 23:16
+0x008   LATENCY          RO      L            L in 7:0
+0x00C   CONTROL          RW      0x00000001   INTAKE_EN in bit 0
+0x010   ORIGIN_XY        RW      0            shadow origin, x in 15:0, y in 31:16
+0x014   ORIGIN_Z         RW      0            shadow origin, z in 15:0
+0x018   ORIGIN_COMMIT    WO      0            writing 1 to bit 0 applies the shadow origin
+0x01C   ACTIVE_XY        RO      0            committed origin, x in 15:0, y in 31:16
+0x020   ACTIVE_Z         RO      0            committed origin, z in 15:0
+0x024   STATUS           RW1C    0            LATE in bit 0, set by a late normal
+0x030   QUERY_COUNT      RO      0            queries accepted
+0x034   NORMAL_COUNT     RO      0            normals transferred
+0x038   LATE_COUNT       RO      0            late normals
+0x03C   WRITE_COUNT      RO      0            point writes accepted
+0x040   TWO_FRAME_COUNT  RO      0            two-frame queries accepted
+======  ===============  ======  ===========  =====================================================
+
+The counters wrap at 2^32. ``STATUS.LATE`` and the counters are in the
+``core_clk`` domain and reset by ``core_rst_n`` only. The other registers are
+reset by ``axi_aresetn`` only.
+
+The slave takes a write address and its data in either order or together, and
+performs the write at the edge at which ``axi_bvalid`` rises. It takes a new
+write address only after the response is transferred. A read address is
+answered with ``axi_rvalid`` from the next edge, with the values from before
+the edge at which the address was taken. Reads and writes are independent.
+
+Where requests meet
+-------------------
+
+================================================  ===========================================================
+case                                              outcome
+================================================  ===========================================================
+point write and query at the same edge, same      the query does not see the write
+slot
+point write one edge before the query             the query sees the write
+acceptance, same slot
+point write one edge after the query              the query does not see the write, and later queries do
+acceptance, same slot
+two writes to one slot                            the later one wins for every query accepted after both
+write to a slot that a pending query still        the write waits in the buffer until that read is done
+reads
+origin commit and query acceptance                a query accepted at the commit's edge or earlier uses
+                                                  the old origin; a query accepted after it uses the new one
+shadow write without commit                       no effect on any query
+AXI read and write of one register at one edge    the read returns the value from before the write
+STATUS clear and a late normal at one edge        the bit stays set
+counter read and counted event at one edge        the read returns the count without that event
+================================================  ===========================================================
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held for at
+least two cycles of its own clock. The first edge that samples a reset low is
+edge R0. The first edge after the reset that samples it high is edge E0.
+
+``core_rst_n``:
+
+* ``qry_ready``, ``pw_ready`` and ``nrm_valid`` are low after R0 and stay low
+  until E0. A transfer at R0 itself is taken and then discarded by the reset.
+* Every query accepted before or at R0 is dropped, with its normal, including
+  normals waiting in the output queue. Buffered point writes are dropped, and
+  after the reset the contents of all 2,048 slots are undefined: the kNN unit
+  must write a slot again before any query reads it.
+* The event counters and ``STATUS.LATE`` are zero from the edge after R0.
+* The first cycle after E0 is the first cycle of a frame, and a query or a
+  point write can be accepted at the edge that ends it.
+* The registers on ``cfg_clk`` keep their values, the committed origin too.
+
+``axi_aresetn``:
+
+* The AXI ready and valid outputs are low after R0 until E0. A transfer at R0
+  is taken and then discarded: a write taken at R0 has no effect and gets no
+  response, and a read taken at R0 gets no data.
+* The registers take their reset values from the edge after R0. A query
+  accepted at a ``core_clk`` edge after that edge uses the zero origin. A
+  query accepted earlier keeps the origin that it captured.
+* An address can be accepted at the first edge after E0.
+* The ``core_clk`` domain keeps running: queries, normals, counters and
+  ``STATUS.LATE`` are not affected.
+
+A reset that is shorter than two cycles has no defined effect.
