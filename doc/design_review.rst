@@ -1,0 +1,53 @@
+Natrolite-SNE design review
+===========================
+
+The plan was reviewed before design work by reviewers with no part in it, who
+had only the requirements and the plan. A second reading of the plan and the
+requirements added cases S1 to S5. Every finding below held for the plan. The
+last column names the test or run that covers it: bench runs are named by their
+``+test=`` argument.
+
+=====  ======================================================  ========  ==================================================  ==========================================
+id     failing case                                            severity  fix, or reason for none                             covered by
+=====  ======================================================  ========  ==================================================  ==========================================
+R1     Columns of V mixed at unequal CORDIC gain: the plane    high      The idle column is multiplied by K in every pass    model tests (tilted planes), bench
+       x + z = 0 comes out 12 degrees off.                               and the selector corrects K^-12 once.                ``edges``, engine unit test
+R2     A one-entry holding register overflows when two         high      Two-entry holding buffer. L = E F + 12 D - 1 + B    bench ``conflicts``, lanes unit test
+       one-frame queries wait for the engine at once.                    = 174, stated once in the specification.
+R3     Rounding after the common shift overflows (C_xx =       high      The shift is the smallest for which every rounded   model tests, lanes unit test, bench
+       131,071 at s = 2 gives 32,768).                                   entry fits 16 bits.                                 ``edges``
+R4     One lane does not fit its 16-cycle frame with the       medium    One lane issues exactly V reads, back to back.      ``tests/run_lanes1.sh`` (LANES = 1 build)
+       bound ceil(16/LANES) + 1.                                         L = 170 with one lane.
+R5     Synthesis merges the copies of the direction bits and   high      Copies in ``sne_fanout_copies``, which keeps its    ``scripts/check_fanout.py`` after
+       the pass index, leaving one flop with about 160 sinks.            hierarchy, with keep attributes.                    synthesis and placement
+R6     Event counters on cfg_clk miss core_clk events.         medium    Counters in the core_clk domain, cleared by         bench ``core_reset``, ``registers``
+                                                                         core_rst_n, read over the synchronous path.
+R7     The origin is half updated between its two AXI words,   high      Shadow words and a commit. The intake captures      bench ``origin``
+       and applied late to queries in flight.                            the committed origin at acceptance.
+R8     Latency is not constant when nrm_ready stalls.          medium    L holds while nrm_ready stays high. A late normal   bench ``stalls``
+                                                                         sets STATUS.LATE and counts. Q = ceil(L/F) + 1.
+R9     Banks 0 to 3 barely fit under the notch.                medium    The bottom row extends left of the notch line as    ``scripts/check_floorplan.py``, the
+                                                                         its channels need.                                  congestion map of the placement run
+R10    Two doubled micro-steps do not fit one stage in LVT.    medium    Vectoring adders in SLVT, about 11% of cells.       placed timing per stage,
+                                                                                                                             ``scripts/check_slvt.py``
+R11    Engine stages 9 and 10 held only registers.             medium    Rotators in stages 4 to 9, corrections and          ``scripts/report_stage_use.tcl``
+                                                                         write-back in stage 10.
+R12    The locked size of 100,000 cells is twice the           low       None. The locked figure is a ceiling. The placed    placed cell count in every run record
+       estimate.                                                         cell count is reported and sets LANES.
+R13    M5 straps over the banks break the rule that power is   medium    Straps on M8 and M9 only, with via stacks.          ``scripts/check_floorplan.py``, signoff
+       on M8 and M9.                                                                                                         grid and ir
+S1     The skew between the core_clk and cfg_clk ports is not  high      A 25 ps port skew allowance is added to the         constraints, ``signoff run --early``
+       constrained, so the origin and counter crossings can              uncertainty between the clocks, both ways, setup
+       fail hold in the chip.                                            and hold. The integration notes give it as a chip
+                                                                         limit.
+S2     core_rst_n drops buffered point writes while the old    medium    After core_rst_n every slot is undefined and must   bench ``core_reset`` (the window is
+       points stay readable.                                             be written again before a query reads it.           rewritten after each reset)
+S3     A registered ready cannot go low in the first reset     high      Each reset is registered. Handshake outputs clear   bench ``core_reset``, ``axi_reset``,
+       cycle, so a transfer is accepted and lost.                        at the first reset edge, the logic one edge         ``both_resets``
+                                                                         later. A transfer at the first edge is taken and
+                                                                         then discarded, as specified.
+S4     With one lane, queries that read one bank in every      medium    A one-lane query with more than 14 reads in one     front-end unit test, ``tests/run_lanes1.sh``
+       cycle starve buffered writes to that bank.                        bank holds the scheduler for two frames.
+S5     The sticky late bit on cfg_clk can miss a one-cycle     medium    The bit is in the core_clk domain beside its        bench ``stalls``, ``registers``
+       late event, and the resets disagree.                              counter, cleared by core_rst_n, read as a level.
+=====  ======================================================  ========  ==================================================  ==========================================

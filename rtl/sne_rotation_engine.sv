@@ -1,0 +1,408 @@
+// Jacobi rotation engine
+
+module sne_rotation_engine (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         entry_valid,
+    input  logic [95:0]  entry_matrix,
+    input  logic [3:0]   entry_seq,
+    input  logic         entry_degenerate,
+
+    output logic         done_valid,
+    output logic [3:0]   done_seq,
+    output logic         done_degenerate,
+    output logic [65:0]  done_diagonal,
+    output logic [215:0] done_vectors
+);
+
+  localparam int LAST_STAGE = 10;
+  localparam logic [3:0] LAST_PASS = 4'd11;
+  localparam logic [23:0] ONE = 24'd16384;
+
+  localparam longint CG = 24167;
+  localparam longint CIK = 39797;
+  localparam longint CK = 107922;
+  localparam logic [39:0] CG_OFFSET = 40'(-(CG <<< 24));
+  localparam logic [39:0] CIK_OFFSET = 40'(-(CIK <<< 23));
+  localparam logic [39:0] CK_OFFSET = 40'(-(CK <<< 23));
+
+  // Slot control
+  logic [LAST_STAGE:0]       stage_valid;
+  logic [LAST_STAGE:0][3:0]  stage_pass;
+  logic [LAST_STAGE:0][3:0]  stage_seq;
+  logic [LAST_STAGE:0]       stage_degenerate;
+
+  // Vectoring
+  logic [6:0][24:0]  vector_x;
+  logic [5:0][24:0]  vector_y;
+  logic [6:1][24:0]  vector_x_next;
+  logic [5:1][24:0]  vector_y_next;
+  logic [5:1]        middle_negative;
+  logic [4:0][3:0]   vector_sign;
+  logic [1:0]        last_sign;
+  logic [7:0][11:0]  direction;
+
+  // Rotators and carried values
+  logic [9:0][3:0][23:0] rotator_u;
+  logic [9:0][3:0][23:0] rotator_w;
+  logic [9:4][3:0][23:0] rotator_u_next;
+  logic [9:4][3:0][23:0] rotator_w_next;
+  logic [8:3][15:0][1:0] turn;
+  logic [6:0][21:0]      half_sum;
+  logic [9:0][21:0]      idle_diagonal;
+  logic [9:0][2:0][23:0] idle_column;
+  logic [9:7][21:0]      new_pp;
+  logic [9:7][21:0]      new_qq;
+
+  // Ring return, ordered by the roles of the next pass
+  logic [5:0][21:0]      ring_matrix;
+  logic [2:0][2:0][23:0] ring_vectors;
+  logic [30:0]           returning;
+  logic                  returning_now;
+  logic [29:0][1:0]      pair_code;
+
+  // Unpack the entry matrix
+  logic [5:0][21:0] entry_scaled;
+
+  for (genvar field = 0; field < 6; field++) begin : g_entry
+    assign entry_scaled[field] = {{2{entry_matrix[16 * field + 15]}}, entry_matrix[16 * field +: 16], 4'b0000};
+  end
+
+  // Select the entry or the returning slot
+  // Each field half takes its own copy of the select to keep every copy within 24 loads.
+  logic [5:0][21:0]      start_matrix;
+  logic [2:0][2:0][23:0] start_vectors;
+
+  for (genvar field = 0; field < 6; field++) begin : g_start_matrix
+    assign start_matrix[field][10:0] = returning[2 * field] ? ring_matrix[field][10:0] : entry_scaled[field][10:0];
+    assign start_matrix[field][21:11] = returning[2 * field + 1] ? ring_matrix[field][21:11] : entry_scaled[field][21:11];
+  end
+
+  for (genvar row = 0; row < 3; row++) begin : g_start_row
+    for (genvar role = 0; role < 3; role++) begin : g_start_role
+      localparam int FIELD = 6 + 3 * row + role;
+      localparam logic [23:0] IDENTITY = row == role ? ONE : 24'd0;
+      assign start_vectors[row][role][11:0] = returning[2 * FIELD] ? ring_vectors[row][role][11:0] : IDENTITY[11:0];
+      assign start_vectors[row][role][23:12] = returning[2 * FIELD + 1] ? ring_vectors[row][role][23:12] : IDENTITY[23:12];
+    end
+  end
+
+  // Stage 0: first doubled step
+  logic [21:0] a_pp;
+  logic [21:0] a_qq;
+  logic [21:0] a_pq;
+  logic        pq_negative;
+  logic [24:0] pq_quad;
+  logic [22:0] diagonal_difference;
+  logic [22:0] diagonal_sum;
+  logic [24:0] difference_double;
+  logic [24:0] x_start;
+  logic [24:0] y_start;
+
+  assign a_pp = start_matrix[0];
+  assign a_qq = start_matrix[1];
+  assign a_pq = start_matrix[3];
+  assign pq_negative = a_pq[21];
+
+  assign pq_quad = {a_pq[21], a_pq, 2'b00};
+  assign x_start = (pq_quad ^ {25{pq_negative}}) + {24'd0, pq_negative};
+
+  assign diagonal_difference = {a_pp[21], a_pp} - {a_qq[21], a_qq};
+  assign difference_double = {diagonal_difference[22], diagonal_difference, 1'b0};
+  assign y_start = (difference_double ^ {25{~pq_negative}}) + {24'd0, ~pq_negative};
+
+  assign diagonal_sum = {a_pp[21], a_pp} + {a_qq[21], a_qq};
+
+  sne_fanout_copies #(.WIDTH(1), .COPIES(4)) u_sign_0 (
+      .clk(clk),
+      .d  ({4{y_start[24]}}),
+      .q  (vector_sign[0])
+  );
+
+  // Stages 1 to 5: two doubled steps each
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_vector_stage
+    logic [24:0] x_middle;
+    logic [24:0] y_middle;
+
+    sne_vector_step #(.SHIFT(2 * stage - 1)) u_first (
+        .x         (vector_x[stage - 1]),
+        .y         (vector_y[stage - 1]),
+        .negative_x(vector_sign[stage - 1][1:0]),
+        .negative_y(vector_sign[stage - 1][3:2]),
+        .x_next    (x_middle),
+        .y_next    (y_middle)
+    );
+
+    sne_vector_step #(.SHIFT(2 * stage)) u_second (
+        .x         (x_middle),
+        .y         (y_middle),
+        .negative_x({2{y_middle[24]}}),
+        .negative_y({2{y_middle[24]}}),
+        .x_next    (vector_x_next[stage]),
+        .y_next    (vector_y_next[stage])
+    );
+
+    assign middle_negative[stage] = y_middle[24];
+
+    if (stage < 5) begin : g_sign
+      sne_fanout_copies #(.WIDTH(1), .COPIES(4)) u_sign (
+          .clk(clk),
+          .d  ({4{vector_y_next[stage][24]}}),
+          .q  (vector_sign[stage])
+      );
+    end else begin : g_last_sign
+      sne_fanout_copies #(.WIDTH(1), .COPIES(2)) u_sign (
+          .clk(clk),
+          .d  ({2{vector_y_next[stage][24]}}),
+          .q  (last_sign)
+      );
+    end
+  end
+
+  // Stage 6: last doubled step, x only
+  logic [24:0] unused_y;
+
+  sne_vector_step #(.SHIFT(11)) u_last_step (
+      .x         (vector_x[5]),
+      .y         (vector_y[5]),
+      .negative_x(last_sign),
+      .negative_y(last_sign),
+      .x_next    (vector_x_next[6]),
+      .y_next    (unused_y)
+  );
+
+  // Stage 7: new diagonal entries
+  // The product is taken on x offset by 2^24, so the multiplier has no sign extension.
+  logic [39:0] length_product;
+  logic [21:0] half_length;
+
+  assign length_product = 40'({~vector_x[6][24], vector_x[6][23:0]}) * 40'(CG) + CG_OFFSET;
+  assign half_length = length_product[38:17];
+
+  // Stages 4 to 9: rotators, two single steps each
+  for (genvar stage = 4; stage <= 9; stage++) begin : g_rotator_stage
+    for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+      logic [23:0] u_middle;
+      logic [23:0] w_middle;
+
+      sne_rotator_step #(.SHIFT(2 * (stage - 4))) u_first (
+          .u         (rotator_u[stage - 1][pair]),
+          .w         (rotator_w[stage - 1][pair]),
+          .negative_u({turn[stage - 1][4 * pair + 1][0], turn[stage - 1][4 * pair][0]}),
+          .negative_w({turn[stage - 1][4 * pair + 3][0], turn[stage - 1][4 * pair + 2][0]}),
+          .u_next    (u_middle),
+          .w_next    (w_middle)
+      );
+
+      sne_rotator_step #(.SHIFT(2 * (stage - 4) + 1)) u_second (
+          .u         (u_middle),
+          .w         (w_middle),
+          .negative_u({turn[stage - 1][4 * pair + 1][1], turn[stage - 1][4 * pair][1]}),
+          .negative_w({turn[stage - 1][4 * pair + 3][1], turn[stage - 1][4 * pair + 2][1]}),
+          .u_next    (rotator_u_next[stage][pair]),
+          .w_next    (rotator_w_next[stage][pair])
+      );
+    end
+  end
+
+  // Copy direction bits for the rotators
+  for (genvar stage = 3; stage <= 8; stage++) begin : g_turn
+    sne_fanout_copies #(.WIDTH(2), .COPIES(16)) u_turn (
+        .clk(clk),
+        .d  ({16{direction[stage - 1][2 * (stage - 3) +: 2]}}),
+        .q  (turn[stage])
+    );
+  end
+
+  // Copy the pair code for the write-back
+  logic [1:0] code_next;
+
+  always_comb begin
+    unique case (stage_pass[8])
+      4'd0, 4'd3, 4'd6, 4'd9:  code_next = 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10: code_next = 2'd1;
+      default:                 code_next = 2'd2;
+    endcase
+  end
+
+  sne_fanout_copies #(.WIDTH(2), .COPIES(30)) u_pair_code (
+      .clk(clk),
+      .d  ({30{code_next}}),
+      .q  (pair_code)
+  );
+
+  // Stage 10: gain corrections
+  logic [39:0]      pr_product;
+  logic [39:0]      qr_product;
+  logic [21:0]      a_pr_new;
+  logic [21:0]      a_qr_new;
+  logic [2:0][39:0] idle_product;
+  logic [2:0][23:0] idle_new;
+
+  assign pr_product = 40'({~rotator_u[9][0][23], rotator_u[9][0][22:0]}) * 40'(CIK) + CIK_OFFSET;
+  assign qr_product = 40'({~rotator_w[9][0][23], rotator_w[9][0][22:0]}) * 40'(CIK) + CIK_OFFSET;
+  assign a_pr_new = pr_product[37:16];
+  assign a_qr_new = qr_product[37:16];
+
+  for (genvar row = 0; row < 3; row++) begin : g_idle
+    assign idle_product[row] = 40'({~idle_column[9][row][23], idle_column[9][row][22:0]}) * 40'(CK) + CK_OFFSET;
+    assign idle_new[row] = idle_product[row][39:16];
+  end
+
+  // Write back in the roles of the next pass
+  logic [5:0][21:0]      matrix_next;
+  logic [2:0][2:0][23:0] vectors_next;
+
+  for (genvar half = 0; half < 2; half++) begin : g_write_back
+    localparam int A_LOW = 11 * half;
+    localparam int V_LOW = 12 * half;
+
+    always_comb begin
+      matrix_next[0][A_LOW +: 11] = pair_code[half] == 2'd0 ? new_pp[9][A_LOW +: 11] : idle_diagonal[9][A_LOW +: 11];
+      unique case (pair_code[2 + half])
+        2'd0:    matrix_next[1][A_LOW +: 11] = idle_diagonal[9][A_LOW +: 11];
+        2'd1:    matrix_next[1][A_LOW +: 11] = new_qq[9][A_LOW +: 11];
+        default: matrix_next[1][A_LOW +: 11] = new_pp[9][A_LOW +: 11];
+      endcase
+      matrix_next[2][A_LOW +: 11] = pair_code[4 + half] == 2'd1 ? new_pp[9][A_LOW +: 11] : new_qq[9][A_LOW +: 11];
+      matrix_next[3][A_LOW +: 11] = pair_code[6 + half] == 2'd1 ? a_qr_new[A_LOW +: 11] : a_pr_new[A_LOW +: 11];
+      unique case (pair_code[8 + half])
+        2'd0:    matrix_next[4][A_LOW +: 11] = 11'd0;
+        2'd1:    matrix_next[4][A_LOW +: 11] = a_pr_new[A_LOW +: 11];
+        default: matrix_next[4][A_LOW +: 11] = a_qr_new[A_LOW +: 11];
+      endcase
+      matrix_next[5][A_LOW +: 11] = pair_code[10 + half] == 2'd0 ? a_qr_new[A_LOW +: 11] : 11'd0;
+
+      for (int row = 0; row < 3; row++) begin
+        vectors_next[row][0][V_LOW +: 12] = pair_code[2 * (6 + 3 * row) + half] == 2'd0 ?
+            rotator_u[9][row + 1][V_LOW +: 12] : idle_new[row][V_LOW +: 12];
+        unique case (pair_code[2 * (7 + 3 * row) + half])
+          2'd0:    vectors_next[row][1][V_LOW +: 12] = idle_new[row][V_LOW +: 12];
+          2'd1:    vectors_next[row][1][V_LOW +: 12] = rotator_w[9][row + 1][V_LOW +: 12];
+          default: vectors_next[row][1][V_LOW +: 12] = rotator_u[9][row + 1][V_LOW +: 12];
+        endcase
+        vectors_next[row][2][V_LOW +: 12] = pair_code[2 * (8 + 3 * row) + half] == 2'd1 ?
+            rotator_u[9][row + 1][V_LOW +: 12] : rotator_w[9][row + 1][V_LOW +: 12];
+      end
+    end
+  end
+
+  // Copy the ring return select
+  logic returning_next;
+
+  assign returning_next = stage_valid[LAST_STAGE - 1] && stage_pass[LAST_STAGE - 1] != LAST_PASS;
+  assign returning_now = stage_valid[LAST_STAGE] && stage_pass[LAST_STAGE] != LAST_PASS;
+
+  sne_fanout_copies #(.WIDTH(1), .COPIES(31)) u_returning (
+      .clk(clk),
+      .d  ({31{returning_next}}),
+      .q  (returning)
+  );
+
+  // Advance valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[LAST_STAGE - 1:0], entry_valid || returning_now};
+    end
+  end
+
+  // Check for a slot collision
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(entry_valid && returning_now));
+    end
+  end
+
+  // Advance slot control
+  always_ff @(posedge clk) begin
+    stage_pass[0] <= returning[30] ? stage_pass[LAST_STAGE] + 4'd1 : 4'd0;
+    stage_seq[0] <= returning[30] ? stage_seq[LAST_STAGE] : entry_seq;
+    stage_degenerate[0] <= returning[30] ? stage_degenerate[LAST_STAGE] : entry_degenerate;
+    for (int stage = 1; stage <= LAST_STAGE; stage++) begin
+      stage_pass[stage] <= stage_pass[stage - 1];
+      stage_seq[stage] <= stage_seq[stage - 1];
+      stage_degenerate[stage] <= stage_degenerate[stage - 1];
+    end
+  end
+
+  // Load the vectoring registers
+  always_ff @(posedge clk) begin
+    vector_x[0] <= x_start;
+    vector_y[0] <= y_start;
+    for (int stage = 1; stage <= 5; stage++) begin
+      vector_x[stage] <= vector_x_next[stage];
+      vector_y[stage] <= vector_y_next[stage];
+    end
+    vector_x[6] <= vector_x_next[6];
+  end
+
+  // Collect direction bits
+  always_ff @(posedge clk) begin
+    direction[0] <= {11'd0, pq_negative};
+    for (int stage = 1; stage <= 5; stage++) begin
+      direction[stage] <= direction[stage - 1];
+      direction[stage][2 * stage - 1] <= vector_y[stage - 1][24];
+      direction[stage][2 * stage] <= middle_negative[stage];
+    end
+    direction[6] <= direction[5];
+    direction[6][11] <= vector_y[5][24];
+    direction[7] <= direction[6];
+  end
+
+  // Load the rotator registers
+  always_ff @(posedge clk) begin
+    rotator_u[0][0] <= {{2{start_matrix[4][21]}}, start_matrix[4]};
+    rotator_w[0][0] <= {{2{start_matrix[5][21]}}, start_matrix[5]};
+    for (int row = 0; row < 3; row++) begin
+      rotator_u[0][row + 1] <= start_vectors[row][0];
+      rotator_w[0][row + 1] <= start_vectors[row][1];
+    end
+    for (int stage = 1; stage <= 3; stage++) begin
+      rotator_u[stage] <= rotator_u[stage - 1];
+      rotator_w[stage] <= rotator_w[stage - 1];
+    end
+    for (int stage = 4; stage <= 9; stage++) begin
+      rotator_u[stage] <= rotator_u_next[stage];
+      rotator_w[stage] <= rotator_w_next[stage];
+    end
+  end
+
+  // Carry the diagonal terms and the idle column
+  always_ff @(posedge clk) begin
+    half_sum[0] <= diagonal_sum[22:1];
+    idle_diagonal[0] <= start_matrix[2];
+    for (int row = 0; row < 3; row++) begin
+      idle_column[0][row] <= start_vectors[row][2];
+    end
+    for (int stage = 1; stage <= 6; stage++) begin
+      half_sum[stage] <= half_sum[stage - 1];
+    end
+    for (int stage = 1; stage <= 9; stage++) begin
+      idle_diagonal[stage] <= idle_diagonal[stage - 1];
+      idle_column[stage] <= idle_column[stage - 1];
+    end
+    new_pp[7] <= half_sum[6] + half_length;
+    new_qq[7] <= half_sum[6] - half_length;
+    new_pp[8] <= new_pp[7];
+    new_qq[8] <= new_qq[7];
+    new_pp[9] <= new_pp[8];
+    new_qq[9] <= new_qq[8];
+  end
+
+  // Load the ring return
+  always_ff @(posedge clk) begin
+    ring_matrix <= matrix_next;
+    ring_vectors <= vectors_next;
+  end
+
+  // Hand the last pass to the selector
+  assign done_valid = stage_valid[LAST_STAGE] && stage_pass[LAST_STAGE] == LAST_PASS;
+  assign done_seq = stage_seq[LAST_STAGE];
+  assign done_degenerate = stage_degenerate[LAST_STAGE];
+  assign done_diagonal = {ring_matrix[2], ring_matrix[1], ring_matrix[0]};
+  assign done_vectors = ring_vectors;
+
+endmodule

@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Project checks run on every landing
+set -u
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp
+export NUM_CORES=${NUM_CORES:-8}
+
+passed=0
+failed=0
+failures=""
+
+# run one step and count it
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: PASS ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# check the signoff verdict of a run
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/natrolite_sne.toml "$@" --out "$out" -j "$NUM_CORES" | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -Eq "SIGNOFF (PASS|PARTIAL|OPEN)"
+}
+
+mkdir -p build/ci
+
+step model python3 -m pytest -q tests/test_model.py
+step bench signoff_step build/ci/function --only lock,design,bench,mutants
+step one_lane bash tests/run_lanes1.sh
+step place make ci-place
+step early signoff_step build/ci/early --early build/flow/results/asap7/natrolite_sne/base/3_place.odb
+step floorplan bash scripts/check_placed.sh
+step check_faults bash tests/run_check_faults.sh
+
+echo "failed steps:${failures:- none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
