@@ -159,7 +159,9 @@ offset  name             access  reset        fields
 0x040   TWO_FRAME_COUNT  RO      0            two-frame queries accepted
 ======  ===============  ======  ===========  =====================================================
 
-The counters wrap at 2^32. ``STATUS.LATE`` and the counters are in the
+The counters wrap at 2^32. ``TWO_FRAME_COUNT`` moves two edges after the
+acceptance of the query that it counts, and the other counters at the edge of
+their event. ``STATUS.LATE`` and the counters are in the
 ``core_clk`` domain and reset by ``core_rst_n`` only. The other registers are
 reset by ``axi_aresetn`` only.
 

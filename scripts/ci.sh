@@ -38,9 +38,9 @@ mkdir -p build/ci
 
 step model python3 -m pytest -q tests/test_model.py
 step bench signoff_step build/ci/function --only lock,design,bench,mutants
-step one_lane bash tests/run_lanes1.sh
+step two_lanes bash tests/run_lanes2.sh
 step place make ci-place
-step early signoff_step build/ci/early --early build/flow/results/asap7/natrolite_sne/base/3_place.odb
+step early signoff_step build/ci/early --early build/natrolite_sne/results/asap7/natrolite_sne/base/3_place.odb
 step floorplan bash scripts/check_placed.sh
 step check_faults bash tests/run_check_faults.sh
 

@@ -1,10 +1,14 @@
 include = "signoff/natrolite_sne.limits.toml"
 design = "design.json"
 
+# cfg_clk is core_clk divided by two in the chip clock controller, with aligned
+# rising edges, and the constraints time the two together
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
-synth = "build/flow/results/asap7/natrolite_sne/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/natrolite_sne/base/6_final.odb"
-gds = "build/flow/results/asap7/natrolite_sne/base/6_final.gds"
+synth = "build/natrolite_sne/results/asap7/natrolite_sne/base/1_2_yosys.v"
+odb = "build/natrolite_sne/results/asap7/natrolite_sne/base/6_final.odb"
+gds = "build/natrolite_sne/results/asap7/natrolite_sne/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,3 +33,18 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis"
 what = "unread_input"
 names = ["qry_data[252]", "qry_data[253]", "qry_data[254]", "qry_data[255]"]
 reason = "reserved bits of the query word, ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the interface specification ignores address bits 1:0 of every AXI access"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "constant_output"
+names = ["nrm_data[61]", "nrm_data[62]", "nrm_data[63]"]
+reason = "bits 63:61 of the normal word are zero by the interface specification"

@@ -133,7 +133,6 @@ int          axi_resets = 0;
 
 // errors and progress
 int          errors = 0;
-int          notes = 0;
 
 // vector stream
 logic [255:0] case_words [0:CASE_DEPTH-1];
@@ -143,7 +142,6 @@ bit          stream_done = 1'b0;
 bit          stream_hold_at_segment = 1'b0;
 bit          stream_at_segment = 1'b0;
 bit          full_rate = 1'b0;
-int          full_rate_misses = 0;
 bit          query_offered = 1'b0;
 int          query_record = 0;
 int          query_alternatives = 0;
@@ -187,10 +185,8 @@ longint      first_query_edge = -1;
 // ordering and coverage
 longint      paired_write_edge = -1000;
 logic [10:0] paired_write_slot = '0;
-int          paired_write_mode = 0;
 bit          paired_write_open = 1'b0;
 longint      paired_query_edge = -1000;
-logic [15:0] paired_query_mask = '0;
 logic [255:0] paired_query_word = '0;
 int          hits_same_edge = 0;
 int          hits_edge_before = 0;
@@ -213,6 +209,7 @@ logic [31:0] count_normal = '0;
 logic [31:0] count_late = '0;
 logic [31:0] count_write = '0;
 logic [31:0] count_two_frame = '0;
+longint      two_frame_due[$];
 bit          status_late = 1'b0;
 bit          control_intake = 1'b1;
 logic [31:0] origin_xy = '0;
@@ -254,7 +251,6 @@ bit          next_r = 1'b0;
 int          write_delay = -1;
 int          read_delay = -1;
 longint      last_write_edge = -1000;
-logic [11:0] last_write_addr = '0;
 longint      last_read_edge = -1000;
 logic [11:0] last_read_addr = '0;
 longint      last_commit_edge = -1000;
@@ -262,8 +258,6 @@ int          writes_done = 0;
 int          reads_done = 0;
 int          ready_mode = READY_HIGH;
 int          ready_percent = 50;
-int          axi_abandoned = 0;
-longint      axi_first_after_reset = -1;
 
 // random numbers
 function automatic int unsigned random_word();
@@ -410,7 +404,7 @@ function automatic void accept_query(longint edge_index);
   queries_accepted++;
   count_query++;
   last_two_frame = two_frame_query(word);
-  if (last_two_frame) count_two_frame++;
+  if (last_two_frame) two_frame_due.push_back(edge_index + 2);
   last_accept_edge = edge_index;
   last_query_edge_any = edge_index;
   if (first_query_edge < 0) first_query_edge = edge_index;
@@ -418,7 +412,6 @@ function automatic void accept_query(longint edge_index);
 
   // record the pairing of an ordered write with this query
   paired_query_edge = edge_index;
-  paired_query_mask = word[239:224];
   paired_query_word = word;
   query_offered = 1'b0;
 endfunction
@@ -453,7 +446,6 @@ function automatic void accept_write(longint edge_index);
     paired_write_open = 1'b1;
     paired_write_edge = edge_index;
     paired_write_slot = pw_slot;
-    paired_write_mode = write_mode;
   end
   write_offered = 1'b0;
 endfunction
@@ -523,6 +515,7 @@ function automatic void apply_register_write(logic [11:0] addr, logic [31:0] dat
   if ({addr[11:2], 2'b00} == REG_ORIGIN_XY || {addr[11:2], 2'b00} == REG_ORIGIN_Z) begin
     alternative_origin = shadow_origin();
   end
+  // leave qry_ready unjudged for three edges, because the interface gives no cycle for INTAKE_EN to reach the intake
   if (control_intake != old_intake) intake_unknown_until = edge_index + 3;
 endfunction
 
@@ -539,6 +532,12 @@ endfunction
 // step a: transfers at the edge just passed
 function automatic void apply_transfers();
   late_now = 1'b0;
+
+  // count two-frame queries two edges after acceptance, as the register does
+  while (two_frame_due.size() > 0 && two_frame_due[0] <= edge_now) begin
+    void'(two_frame_due.pop_front());
+    count_two_frame++;
+  end
   if (next_query) accept_query(edge_now);
   if (next_write) accept_write(edge_now);
   if (paired_write_open) score_pairing();
@@ -625,6 +624,7 @@ function automatic void apply_resets();
       count_late = '0;
       count_write = '0;
       count_two_frame = '0;
+      two_frame_due.delete();
       status_late = 1'b0;
     end
   end else if (core_in_reset) begin
@@ -642,7 +642,6 @@ function automatic void apply_resets();
         axi_r0 = edge_now;
         axi_checks = 1'b1;
         axi_resets++;
-        if (write_busy || read_busy || response_busy) axi_abandoned++;
         write_busy = 1'b0;
         response_busy = 1'b0;
         read_busy = 1'b0;
@@ -729,6 +728,7 @@ function automatic void observe_core();
         in_flight[index].late = 1'b1;
       end
     end
+    // allow a late normal two idle cycles to reach the output register
     if (in_flight.size() > 0 && !in_flight[0].presented && in_flight[0].late) begin
       idle_while_waiting++;
       if (idle_while_waiting == 3) begin
@@ -775,7 +775,6 @@ function automatic void observe_axi();
         b_seen = 1'b1;
         apply_register_write(response_op.addr, response_op.data, response_op.strb, edge_now);
         last_write_edge = edge_now;
-        last_write_addr = response_op.addr;
         if (response_op.order == AXI_TOGETHER && !response_op.overlap) begin
           write_delay = int'(edge_now - response_issue_edge);
         end
@@ -823,6 +822,8 @@ function automatic void capture_read();
   addr = read_op.addr;
   read_expected = register_value(addr);
   read_check = 1'b1;
+
+  // skip core registers read right after R0, because an event at R0 may or may not be counted
   if (core_register(addr) && (edge_now == core_r0 || edge_now == late_uncertain_edge)) read_check = 1'b0;
   if (!config_known && {addr[11:2], 2'b00} == REG_PARAMS) read_check = 1'b0;
   last_read_edge = edge_now + 1;
@@ -923,6 +924,7 @@ function automatic void drive_core();
   qry_valid = query_offered && !core_in_reset;
   qry_data = query_offered ? case_words[query_record + 1] : noise;
 
+  // time paired writes against the frame of their query
   offer_write = write_offered && !core_in_reset;
   if (write_offered && query_offered) begin
     if (write_mode == MODE_SAME_EDGE) offer_write = qry_ready === 1'b1;
@@ -935,7 +937,6 @@ function automatic void drive_core();
   // full query rate
   if (full_rate && config_known && predict_qry_ready(edge_now + 1) && !qry_valid && !core_in_reset &&
       !stream_done) begin
-    full_rate_misses++;
     fail($sformatf("query not ready for the frame at edge %0d at full rate (write pending %b)",
                    edge_now + 1, write_offered));
   end
@@ -1036,8 +1037,11 @@ function automatic void schedule();
 endfunction
 
 // one core_clk cycle
-task automatic tick();
-  @(negedge core_clk);
+// Sample and drive at the falling edge, so that every value seen or set is
+// stable around the rising edge in RTL and in zero-delay netlist runs alike.
+event cycle_done;
+
+always @(negedge core_clk) begin
   edge_now++;
   cfg_edge = cfg_clk;
   apply_transfers();
@@ -1053,6 +1057,11 @@ task automatic tick();
     $display("BENCH FAIL: %0d errors in %s", errors, test_name);
     $finish;
   end
+  -> cycle_done;
+end
+
+task automatic tick();
+  @(cycle_done);
 endtask
 
 task automatic ticks(int count);
@@ -1120,7 +1129,10 @@ task automatic read_all_counters();
 endtask
 
 // resets
-task automatic core_reset_pulse(int cycles);
+task automatic core_reset_pulse(int cycles, int release_parity = -1);
+  if (release_parity >= 0) begin
+    while ((edge_now + cycles + 2) % 2 != release_parity) tick();
+  end
   core_hold = cycles;
   tick();
 endtask
@@ -1183,6 +1195,7 @@ task automatic start_run(string case_file, bit phase0_on_cfg);
   axi_wait_idle();
   progress($sformatf("LANES %0d, F %0d, L %0d, Q %0d", lanes, frame, latency, credits));
   $display("FIGURE lanes %0d", lanes);
+  measure_axi();
 endtask
 
 task automatic drain(int limit = 2000);

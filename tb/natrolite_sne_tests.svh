@@ -42,7 +42,6 @@ task automatic aimed_access(longint target, bit do_write, logic [11:0] write_add
   if (write_delay < 0 || read_delay < 0 || (do_write && write_push < edge_now) || (do_read && read_push < edge_now)) begin
     fail($sformatf("bench: cannot aim an access at edge %0d", target));
   end else begin
-    while ((do_write && edge_now < write_push) || (do_read && edge_now < read_push)) tick();
     while ((do_write && edge_now <= write_push) || (do_read && edge_now <= read_push)) begin
       if (do_write && edge_now == write_push) axi_write(write_addr, write_data, 4'hF, AXI_TOGETHER, 0, target);
       if (do_read && edge_now == read_push) axi_read(read_addr);
@@ -69,6 +68,20 @@ function automatic longint next_late_edge(longint after);
     end
   end
   return -1;
+endfunction
+
+function automatic longint quiet_edge(longint after);
+  longint edge_index;
+  bit due;
+  edge_index = after | 1;
+  do begin
+    due = 1'b0;
+    foreach (in_flight[index]) begin
+      if (in_flight[index].accept_edge + latency == edge_index) due = 1'b1;
+    end
+    if (due) edge_index += 2;
+  end while (due);
+  return edge_index;
 endfunction
 
 task automatic status_clear_race();
@@ -197,8 +210,7 @@ task automatic test_origin();
     end
     if (alignment == 0) begin
       progress("core reset to move the frames to the other cfg_clk phase");
-      while (edge_now % 2 != 0) tick();
-      core_reset_pulse(2);
+      core_reset_pulse(2, 1);
       wait_core_out_of_reset();
       ticks(120);
     end
@@ -221,10 +233,12 @@ task automatic test_stalls();
   ticks(300);
   progress("long stall");
   ready_mode = READY_LOW;
-  ticks(240);
-  status_clear_race();
-  aimed_access(next_late_edge(edge_now + 24) + 2, 1'b1, REG_STATUS, 32'h1, 1'b1, REG_STATUS);
   ticks(40);
+  status_clear_race();
+  aimed_access(quiet_edge(edge_now + 30), 1'b1, REG_STATUS, 32'h1, 1'b1, REG_STATUS);
+  axi_read(REG_STATUS);
+  axi_wait_idle();
+  ticks(200);
   progress("random stalls");
   ready_mode = READY_RANDOM;
   ready_percent = 50;
@@ -259,12 +273,11 @@ task automatic test_core_reset();
       ready_mode = READY_LOW;
       ticks(random_range(20, 60));
     end
-    while ((edge_now + 3) % 2 != round % 2) tick();
-    progress($sformatf("core_rst_n for two cycles, %0d normals in flight, release at edge %0d", in_flight.size(),
-                       edge_now + 3));
+    progress($sformatf("core_rst_n for two cycles with %0d normals in flight, released in an %s cycle",
+                       in_flight.size(), round % 2 ? "odd" : "even"));
     query_hits = after_reset_query_hits;
     write_hits = after_reset_write_hits;
-    core_reset_pulse(2);
+    core_reset_pulse(2, round % 2);
     wait_core_out_of_reset();
     ready_mode = READY_RANDOM;
     ticks(3);
@@ -285,8 +298,8 @@ task automatic test_axi_reset();
   for (int round = 0; round < 3; round++) begin
     commit_origin(far_word(), far_word());
     ticks(random_range(60, 200));
-    axi_write(REG_CONTROL, 32'h1, 4'hF, random_range(0, 2));
-    axi_write(REG_ORIGIN_XY, far_word(), 4'hF, random_range(0, 2));
+    axi_write(REG_CONTROL, 32'h1, 4'hF, random_range(0, 1));
+    axi_write(REG_ORIGIN_XY, far_word(), 4'hF, random_range(0, 1));
     ticks(random_range(0, 6));
     progress("axi_aresetn for two cfg_clk cycles");
     axi_reset_pulse(2);
@@ -541,6 +554,11 @@ endtask
 // figures
 task automatic report_figures();
   real interval;
+  if (report_interval && full_rate_normals > 1 &&
+      full_rate_last_edge - full_rate_first_edge != longint'(frame) * (full_rate_normals - 1)) begin
+    fail($sformatf("%0d sustained normals took %0d cycles, not one every %0d", full_rate_normals,
+                   full_rate_last_edge - full_rate_first_edge, frame));
+  end
   if (errors != 0) return;
   if (report_interval && full_rate_normals > 1) begin
     interval = real'(full_rate_last_edge - full_rate_first_edge) / real'(full_rate_normals - 1);

@@ -13,7 +13,8 @@ FAULTS = {
     "notch_obstruction": "no routing obstruction over the notch on M5",
     "orientation": "bank 1 placed R0, so its pins face away from bank 0",
     "narrow_channel": "banks 2 and 3 only 0.5 um apart",
-    "halo": "a standard cell inside the keep-out of bank 4",
+    "halo": "a standard cell inside the halo of bank 4",
+    "no_keepout": "no hold-buffer strip beside the pins of bank 6",
     "pin_side": "qry_valid on the left edge and pw_valid on M4",
     "plain_flop": "one flop without scan",
     "mixed_chain": "the second flop of chain 0 on cfg_clk",
@@ -91,6 +92,13 @@ def main():
             bank.setOrient(orientation)
             bank.setLocation(um(left), um(y))
             bank.setPlacementStatus("FIRM")
+            if fault == "no_keepout" and index == 6:
+                continue
+            outline = bank.getBBox()
+            if orientation == "MY":
+                odb.dbBlockage_create(block, outline.xMax(), outline.yMin(), outline.xMax() + um(1.62), outline.yMax()).setSoft()
+            else:
+                odb.dbBlockage_create(block, outline.xMin() - um(1.62), outline.yMin(), outline.xMin(), outline.yMax()).setSoft()
 
     # Fill the rest of the L with scan flops
     flop = database.findMaster("SDFHx4_ASAP7_75t_R")

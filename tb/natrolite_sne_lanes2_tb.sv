@@ -1,13 +1,13 @@
-// Natrolite-SNE one-lane testbench
+// Natrolite-SNE two-lane testbench
 `timescale 1ns/1ps
 
-module natrolite_sne_lanes1_tb;
+module natrolite_sne_lanes2_tb;
 
-  localparam int EXPECTED_LANES = 1;
+  localparam int EXPECTED_LANES = 2;
 
   `include "natrolite_sne_bench.svh"
 
-  natrolite_sne #(.LANES(1)) dut (
+  natrolite_sne #(.LANES(2)) dut (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .cfg_clk     (cfg_clk),

@@ -1,0 +1,66 @@
+# Natrolite-SNE scan shift mode
+
+# Clocks
+create_clock -name core_clk -period 5000 -waveform {0 2500} [get_ports core_clk]
+
+# Shift both clock ports at 200 MHz with aligned rising edges. The clocks stay
+# timed together, as in functional mode, so a path between two chains on
+# different clocks is still checked.
+create_clock -name cfg_clk -period 5000 -waveform {0 2500} [get_ports cfg_clk]
+
+# Uncertainty
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -setup 53 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
+
+# Add 25 ps between the clocks, both ways, for the skew that the chip may leave
+# between the two clock ports.
+set_clock_uncertainty -setup 78 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup 78 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -hold 33 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM macros by 10%, because fakeram_256x64 has a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# Hold scan_en high, because this mode only shifts the chains.
+# Note that OpenSTA passes no clock edge through an ICG whose test enable is
+# held at 1, so an openroad session of this file leaves the gated registers
+# untimed. Judge shift timing in signoff, which times them.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Load the mean clock arrival procedures
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# Core inputs at 40% of the shift period
+set core_inputs [get_ports {qry_valid qry_data[*] pw_valid pw_slot[*] pw_point[*] nrm_ready core_rst_n scan_en scan_in[*]}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+
+# Core outputs at 50% of the shift period
+set core_outputs [get_ports {qry_ready pw_ready nrm_valid nrm_data[*] scan_out[*]}]
+set_output_delay {*}$core_outside -max 2500 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# AXI4-Lite inputs and reset at 40% of the shift period
+set axi_inputs [get_ports {axi_aresetn axi_awaddr[*] axi_awvalid axi_wdata[*] axi_wstrb[*] axi_wvalid axi_bready axi_araddr[*] axi_arvalid axi_rready}]
+set_input_delay {*}$cfg_outside -max 2000 $axi_inputs
+set_input_delay {*}$cfg_outside -min 0 $axi_inputs
+
+# AXI4-Lite outputs at 50% of the shift period
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp[*] axi_bvalid axi_arready axi_rdata[*] axi_rresp[*] axi_rvalid}]
+set_output_delay {*}$cfg_outside -max 2500 $axi_outputs
+set_output_delay {*}$cfg_outside -min 0 $axi_outputs

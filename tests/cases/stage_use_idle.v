@@ -1,0 +1,31 @@
+// Rotation engine ring with every stage holding only a buffer
+module natrolite_sne (core_clk, qry_valid);
+  input core_clk;
+  input qry_valid;
+  wire core_clk;
+  wire qry_valid;
+  wire [10:0] ring;
+  wire [10:0] stage;
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_0  (.A(stage[10]), .Y(ring[0]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[0]$_DFF_P_  (.CLK(core_clk), .D(ring[0]), .QN(stage[0]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_1  (.A(stage[0]), .Y(ring[1]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[25]$_DFF_P_  (.CLK(core_clk), .D(ring[1]), .QN(stage[1]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_2  (.A(stage[1]), .Y(ring[2]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[50]$_DFF_P_  (.CLK(core_clk), .D(ring[2]), .QN(stage[2]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_3  (.A(stage[2]), .Y(ring[3]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[75]$_DFF_P_  (.CLK(core_clk), .D(ring[3]), .QN(stage[3]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_4  (.A(stage[3]), .Y(ring[4]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[100]$_DFF_P_  (.CLK(core_clk), .D(ring[4]), .QN(stage[4]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_5  (.A(stage[4]), .Y(ring[5]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[125]$_DFF_P_  (.CLK(core_clk), .D(ring[5]), .QN(stage[5]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_6  (.A(stage[5]), .Y(ring[6]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.vector_x[150]$_DFF_P_  (.CLK(core_clk), .D(ring[6]), .QN(stage[6]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_7  (.A(stage[6]), .Y(ring[7]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.idle_diagonal[154]$_DFF_P_  (.CLK(core_clk), .D(ring[7]), .QN(stage[7]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_8  (.A(stage[7]), .Y(ring[8]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.idle_diagonal[176]$_DFF_P_  (.CLK(core_clk), .D(ring[8]), .QN(stage[8]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_9  (.A(stage[8]), .Y(ring[9]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.idle_diagonal[198]$_DFF_P_  (.CLK(core_clk), .D(ring[9]), .QN(stage[9]));
+  BUFx2_ASAP7_75t_R \u_engine.ring_buffer_10  (.A(stage[9]), .Y(ring[10]));
+  DFFHQNx1_ASAP7_75t_R \u_engine.ring_matrix[0]$_DFF_P_  (.CLK(core_clk), .D(ring[10]), .QN(stage[10]));
+endmodule

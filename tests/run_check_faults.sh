@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# Check scripts against their bad inputs
+set -u
+cd "$(dirname "$0")/.."
+
+cases=tests/cases
+out=build/check_faults
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Run one check and compare its verdict with the expected one
+expect() {
+    local verdict=$1
+    local label=$2
+    shift 2
+    local log="$out/$label.log"
+    "$@" >"$log" 2>&1
+    local status=$?
+    local last
+    last=$(grep -E "^(PASS|FAIL) " "$log" | tail -n 1)
+    if [ "$verdict" = FAIL ] && [ "$status" -ne 0 ] && [ -n "$last" ] && [ "${last%% *}" = FAIL ]; then
+        echo "ok    $label fails as it should: $last"
+        passed=$((passed + 1))
+    elif [ "$verdict" = PASS ] && [ "$status" -eq 0 ] && [ "${last%% *}" = PASS ]; then
+        echo "ok    $label passes: $last"
+        passed=$((passed + 1))
+    else
+        echo "WRONG $label: expected $verdict, exit $status, last verdict '${last:-none}' (see $log)"
+        failed=$((failed + 1))
+    fi
+}
+
+# SLVT share
+expect PASS slvt_good python3 scripts/check_slvt.py $cases/slvt_good.v
+expect FAIL slvt_over python3 scripts/check_slvt.py $cases/slvt_over.v
+expect FAIL slvt_garbled python3 scripts/check_slvt.py $cases/netlist_garbled.v
+expect FAIL slvt_missing python3 scripts/check_slvt.py $out/missing.v
+
+# Register fanout
+expect PASS fanout_good python3 scripts/check_fanout.py $cases/fanout_good.v
+expect FAIL fanout_merged python3 scripts/check_fanout.py $cases/fanout_merged.v
+expect FAIL fanout_garbled python3 scripts/check_fanout.py $cases/netlist_garbled.v
+expect FAIL fanout_missing python3 scripts/check_fanout.py $out/missing.v
+
+# Engine stage use
+export STAGE_USE_SDC=$cases/stage_use_case.sdc
+STAGE_USE_DESIGN=$cases/stage_use_idle.v expect FAIL stage_use_idle sta -no_splash -exit scripts/report_stage_use.tcl
+STAGE_USE_DESIGN=$cases/slvt_good.v expect FAIL stage_use_no_engine sta -no_splash -exit scripts/report_stage_use.tcl
+STAGE_USE_DESIGN=$out/missing.v expect FAIL stage_use_missing sta -no_splash -exit scripts/report_stage_use.tcl
+unset STAGE_USE_SDC
+
+# Floorplan, on databases written from the hand-made case
+for fault in good aspect notch_row notch_obstruction orientation narrow_channel halo no_keepout pin_side plain_flop mixed_chain strap_m5 utilization; do
+    echo "      writing floorplan case $fault"
+    if ! openroad -python -no_splash -exit $cases/floorplan_case.py "$fault" "$out/floorplan_$fault.odb" >"$out/floorplan_case_$fault.log" 2>&1; then
+        echo "WRONG floorplan case $fault could not be written (see $out/floorplan_case_$fault.log)"
+        failed=$((failed + 1))
+        continue
+    fi
+    verdict=FAIL
+    [ "$fault" = good ] && verdict=PASS
+    expect $verdict "floorplan_$fault" openroad -python -no_splash -exit scripts/check_floorplan.py "$out/floorplan_$fault.odb" \
+        --config $cases/floorplan_config.mk --stage floorplan --scan
+done
+expect FAIL floorplan_missing openroad -python -no_splash -exit scripts/check_floorplan.py "$out/missing.odb" --config $cases/floorplan_config.mk
+expect FAIL floorplan_no_settings openroad -python -no_splash -exit scripts/check_floorplan.py "$out/floorplan_good.odb" --config "$out/missing.mk"
+
+echo "check faults: $passed as expected, $failed not"
+if [ "$failed" -ne 0 ]; then
+    echo "FAIL run_check_faults"
+    exit 1
+fi
+echo "PASS run_check_faults"
