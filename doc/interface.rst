@@ -137,7 +137,8 @@ Registers
 
 The AXI4-Lite slave has 12-bit addresses and 32-bit data. Address bits 1:0
 are ignored. Unmapped addresses read as zero and ignore writes. Every response
-is OKAY. Byte enables apply to the read-write registers.
+is OKAY. Byte enables apply to the read-write registers, and a write to
+``ORIGIN_COMMIT`` or ``STATUS`` acts only when ``axi_wstrb[0]`` is set.
 
 ======  ===============  ======  ===========  =====================================================
 offset  name             access  reset        fields

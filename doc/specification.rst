@@ -29,8 +29,9 @@ normal interval            12           16
 =========================  ===========  ===========
 
 L = E F + 12 D - 1 + B. Q = ceil(L / F) + 1. LANES is a parameter of the top
-module and is set to 2, from the placed cell count of the first synthesis (see
-the run records).
+module. It is set to 1, because the first synthesis gave 100,382 cells with one
+lane and 115,232 with two, and one lane is nearer the estimate of 50,000 (see
+the run records). The two-lane build stays supported and tested.
 
 Units and pipeline
 ------------------
@@ -41,17 +42,18 @@ always in phase 0, and every later event for that query happens at a fixed
 offset from its acceptance edge, so the latency is the constant L.
 
 In the table, an offset is the number of ``core_clk`` edges after the edge at
-which the query was accepted (edge 0).
+which the query was accepted (edge 0). The offsets are those of the slowest
+query, one that reads 16 neighbors one a cycle.
 
 =====================  =============================================  ================
 unit                   function                                       offset (LANES=2)
 =====================  =============================================  ================
 intake                 accepts a query in phase 0, captures origin    0
-gather scheduler       bank counts, read schedule, up to LANES reads  1 to 18
-point banks            eight ``fakeram_256x64``, write buffer,        2 to 19
+gather scheduler       bank counts, read schedule, up to LANES reads  1 to 16
+point banks            eight ``fakeram_256x64``, write buffer,        3 to 20
                        crossbar
-covariance lanes       offsets, range drop, six products, nine sums   3 to 23
-matrix former          C = n S - S S, common shift and rounding       up to 33
+covariance lanes       offsets, range drop, six products, nine sums   4 to 23
+matrix former          C = n S - S S, common shift and rounding       up to 30
 holding buffer         two entries, waits for the engine entry        until 36
 rotation engine        ring of D = 11 stages, 12 passes               36 to 167
 selector               smallest diagonal, gain correction, flip       168 to 173

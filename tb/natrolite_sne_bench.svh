@@ -173,6 +173,7 @@ int          normals_on_time = 0;
 int          normals_late = 0;
 longint      last_accept_edge = -1000;
 bit          last_two_frame = 1'b0;
+int          last_valid_count = 0;
 longint      last_query_edge_any = -1000;
 int          min_latency = 1 << 30;
 int          max_latency = -1;
@@ -200,6 +201,7 @@ int          after_reset_query_hits = 0;
 int          after_reset_write_hits = 0;
 int          after_reset_axi_hits = 0;
 int          sensitive_hits = 0;
+int          short_behind_full = 0;
 bit          watch_sensitive = 1'b0;
 logic [47:0] alternative_origin = '0;
 
@@ -403,7 +405,11 @@ function automatic void accept_query(longint edge_index);
 
   queries_accepted++;
   count_query++;
+  if (last_valid_count == 16 && edge_index == last_accept_edge + frame && $countones(word[239:224]) <= 2) begin
+    short_behind_full++;
+  end
   last_two_frame = two_frame_query(word);
+  last_valid_count = $countones(word[239:224]);
   if (last_two_frame) two_frame_due.push_back(edge_index + 2);
   last_accept_edge = edge_index;
   last_query_edge_any = edge_index;

@@ -129,6 +129,9 @@ task automatic test_conflicts();
   stream_run = 1'b1;
   play_stream(3500);
   require(count_two_frame >= 10, "two-frame queries");
+  require(short_behind_full >= 6, "query of at most two neighbors in the frame after a 16-neighbor query");
+  progress($sformatf("%0d two-frame queries, %0d short queries in the frame after a 16-neighbor query",
+                     count_two_frame, short_behind_full));
   report_latency = 1'b1;
   finish_run();
 endtask
@@ -258,9 +261,24 @@ task automatic test_stalls();
 endtask
 
 // core reset alone
+task automatic reset_behind_full_query(int offset);
+  longint accept_edge;
+  accept_edge = last_accept_edge;
+  while (last_accept_edge == accept_edge || last_valid_count != 16) tick();
+  accept_edge = last_accept_edge;
+  while (edge_now < accept_edge + offset - 2) tick();
+  progress($sformatf("core_rst_n for two cycles, R0 %0d edges after a 16-neighbor query", offset));
+  core_reset_pulse(2);
+  wait_core_out_of_reset();
+  if (core_r0 != accept_edge + offset) begin
+    fail($sformatf("bench: reset landed %0d edges after the query, not %0d", core_r0 - accept_edge, offset));
+  end
+endtask
+
 task automatic test_core_reset();
   int query_hits;
   int write_hits;
+  int offsets [7] = '{21, 23, 25, 26, 27, 28, 30};
   cycle_limit = 6000;
   start_run("traffic", 1'b1);
   stream_run = 1'b1;
@@ -283,6 +301,15 @@ task automatic test_core_reset();
     ticks(3);
     reset_window_check(query_hits, write_hits);
     ticks(150);
+    read_all_counters();
+  end
+
+  // Place R0 from 21 to 30 edges after a 16-neighbor query, which covers its
+  // matrix from the last covariance beat to the holding buffer. Normals of the
+  // next segment come out before the next reset.
+  foreach (offsets[round]) begin
+    reset_behind_full_query(offsets[round]);
+    ticks(3 * latency / 2);
     read_all_counters();
   end
   finish_run();

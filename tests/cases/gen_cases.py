@@ -287,6 +287,13 @@ def conflicts():
         three_in_bank(rng.randrange(4))
         one_frame(16)
         one_frame(rng.randint(9, 16))
+
+    # short queries in the frame after a full one
+    # With one lane, a query of up to two reads closes one or two cycles after
+    # the full query before it, so the matrix former holds both at once.
+    for valid in (0, 1, 2, 3, 1, 0, 2):
+        one_frame(16)
+        one_frame(valid)
     stream.mark(MARK_FULL_RATE_OFF)
     return stream
 
