@@ -19,6 +19,7 @@ MACRO_COUNT = 8
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 TOP_SIGNAL_LAYER = 7
+VIA_PAD_UM = 1.6
 STRAP_LAYERS = ("M8", "M9")
 RAIL_LAYERS = ("M1", "M2")
 
@@ -408,6 +409,9 @@ def check_layers(block, settings):
         log("no signal routing yet")
 
     # Check supply straps
+    # Landing pads of the via stacks under a 1.6 um strap are shorter than that, so
+    # only longer shapes count as straps.
+    units = block.getDbUnitsPerMicron()
     straps = {}
     stray = []
     for net in block.getNets():
@@ -418,10 +422,11 @@ def check_layers(block, settings):
                 if shape.isVia():
                     continue
                 layer = shape.getTechLayer().getName()
+                length = max(shape.getDX(), shape.getDY()) / units
                 if layer in STRAP_LAYERS:
                     straps.setdefault(net.getName(), set()).add(layer)
-                elif layer not in RAIL_LAYERS:
-                    stray.append(f"{net.getName()} on {layer}")
+                elif layer not in RAIL_LAYERS and length > VIA_PAD_UM:
+                    stray.append(f"{net.getName()} on {layer}, {length:.1f} um long")
     judge(not stray, "supply straps only on M8 and M9" if not stray else f"{len(stray)} supply wires off M8 and M9, such as {stray[0]}")
     for name in ("VDD", "VSS"):
         layers = straps.get(name, set())

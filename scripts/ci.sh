@@ -37,10 +37,10 @@ signoff_step() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q tests/test_model.py
-step bench signoff_step build/ci/function --only lock,design,bench,mutants
+step bench signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step two_lanes bash tests/run_lanes2.sh
 step place make ci-place
-step early signoff_step build/ci/early --early build/natrolite_sne/results/asap7/natrolite_sne/base/3_place.odb
+step early signoff_step build/ci/early --early build/natrolite_sne/ci/placed.odb
 step floorplan bash scripts/check_placed.sh
 step check_faults bash tests/run_check_faults.sh
 

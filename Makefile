@@ -1,0 +1,94 @@
+# Natrolite-SNE implementation
+
+DESIGN := natrolite_sne
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD_DIR := $(CURDIR)/build/$(DESIGN)
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+# Run a stage of the stock flow with the project's settings
+# The kit's configuration overwrites DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin, so it is kept out of synthesis.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) \
+  FLOW_VARIANT=$(1) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(2)
+RESULTS = $(BUILD_DIR)/results/asap7/$(DESIGN)/$(1)
+
+# Inputs of each stage
+SYNTH_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)
+SYNTH_VARIABLES = VERILOG_FILES SDC_FILE VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND CORNER \
+  ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS DONT_USE_CELLS \
+  LIB_FILES ADDITIONAL_LEFS
+FLOORPLAN_FILES = flow/outline.py flow/layout.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/parasitics.tcl
+FLOORPLAN_VARIABLES = DIE_AREA CORE_AREA NOTCH_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
+  MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  TAPCELL_TCL REMOVE_ABC_BUFFERS
+PLACE_FILES = flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl
+PLACE_VARIABLES = PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN TNS_END_PERCENT \
+  GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT CORNERS
+
+.PHONY: synth floorplan place ci-place image clean FORCE
+FORCE:
+
+synth: $(BUILD_DIR)/synth.odb
+floorplan: $(BUILD_DIR)/floorplan.odb
+place: $(BUILD_DIR)/placed.odb
+ci-place: $(BUILD_DIR)/ci/placed.odb
+image: $(BUILD_DIR)/placed.png
+
+# Record the content of a stage's inputs
+# The record is rewritten only when the content differs, so a stage reruns on a
+# change of content and never on a bare change of time stamp.
+# $(1) stage, $(2) flow variant, $(3) extra variable settings
+define record_inputs
+$(STAMP_DIR)/$(1).inputs: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ $(call ORFS,$(2),$(3) $(addprefix print-,$($(4)_VARIABLES))); \
+	   sha256sum $($(4)_FILES); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "Inputs of $(1) changed"; fi
+endef
+
+$(eval $(call record_inputs,synth,base,,SYNTH))
+$(eval $(call record_inputs,floorplan,base,,FLOORPLAN))
+$(eval $(call record_inputs,place,base,,PLACE))
+$(eval $(call record_inputs,ci-place,ci,PLACE_REPAIR_TIMING=0,PLACE))
+
+# Synthesize
+$(BUILD_DIR)/synth.odb: $(STAMP_DIR)/synth.inputs
+	@echo "Synthesis of $(DESIGN)"
+	$(call ORFS,base,clean_synth)
+	$(call ORFS,base,do-yosys-canonicalize)
+	$(call ORFS,base,do-yosys)
+	$(call ORFS,base,do-1_synth)
+	cp $(call RESULTS,base)/1_synth.odb $@
+
+# Floorplan, banks, pins, scan flops and power grid
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.odb $(STAMP_DIR)/floorplan.inputs
+	@echo "Floorplan of $(DESIGN)"
+	$(call ORFS,base,do-floorplan)
+	cp $(call RESULTS,base)/2_floorplan.odb $@
+
+# Global placement, scan chains, repair and detailed placement
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/place.inputs
+	@echo "Placement of $(DESIGN)"
+	$(call ORFS,base,do-place)
+	cp $(call RESULTS,base)/3_place.odb $@
+
+# Place for CI without timing repair, from the floorplan of the main build
+$(BUILD_DIR)/ci/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/ci-place.inputs
+	@echo "CI placement of $(DESIGN)"
+	mkdir -p $(call RESULTS,ci) $(@D)
+	cp -p $(call RESULTS,base)/1_synth.* $(call RESULTS,base)/2_floorplan.* $(call RESULTS,ci)/
+	$(call ORFS,ci,PLACE_REPAIR_TIMING=0 do-place)
+	cp $(call RESULTS,ci)/3_3_place_gp.odb $(@D)/global_placed.odb
+	cp $(call RESULTS,ci)/3_place.odb $@
+
+# Draw the placed block
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/placement_image.tcl
+	IMAGE_DB=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/placement_image.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,207 @@
+Natrolite-SNE integration notes
+===============================
+
+Natrolite-SNE is hardened flat as the level ``natrolite_sne``, an L-shaped
+block that wraps the kNN search unit. The kNN unit sits in the notch at the
+upper-right corner, and the query and point write ports face it across the
+notch's two inner edges. This note gives you what the chip needs from the
+block's outside: the outline, the pin order, the clocks and resets, scan, and
+the power grid with the bump positions that it assumes.
+
+The block is built with ``make synth``, ``make floorplan`` and ``make place``
+from the repository root. Each target writes its database under
+``build/natrolite_sne/`` and is redone when the content of its inputs changes.
+``make ci-place`` places the block without timing repair, for the CI check,
+and ``make image`` draws the placed block.
+
+Outline
+-------
+
+The die is the bounding box of the L, 1.25 wide to 1 tall. The notch takes
+40% of the width and 45% of the height, so the L covers 0.82 of the box. The
+outline is sized for 53% utilization of the L, counting the standard cells,
+the scan flops and the eight SRAM macros. The outline is stepped in units of
+1.35 um by 1.08 um, so that the width stays on the 0.054 um site grid, the
+height stays on the 0.27 um row grid and the ratio is exactly 1.25. The notch
+height is rounded to a whole row.
+
+The figures come from a synthesis of the full RTL with ``LANES = 2``, in
+which every flop is mapped to DFFHQN and later swapped for the 0.27 um wider
+SDFH.
+
+==========================================  ==============
+item                                        value
+==========================================  ==============
+standard cells after synthesis              116,139
+flip-flops, all swapped for SDFH            10,972
+standard cell area                          14,216.4 um2
+added by the scan flops (0.073 um2 each)    799.9 um2
+eight fakeram_256x64 (16.72 x 42 um)        5,617.9 um2
+area to place                               20,634.2 um2
+L area needed at 53%                        38,932.5 um2
+bounding box needed (L area / 0.82)         47,478.6 um2
+height needed (box / 1.25, square root)     194.89 um
+==========================================  ==============
+
+The height is rounded up to 181 steps of 1.08 um. The resulting outline is
+given below, in the form to copy into the specification (section Floorplan).
+
+=======================  =============
+dimension                value
+=======================  =============
+bounding box width       244.35 um
+bounding box height      195.48 um
+notch width              97.74 um
+notch height             88.02 um
+L area                   39,162.5 um2
+utilization over the L   52.7%
+=======================  =============
+
+The notch spans x from 146.61 um to 244.35 um and y from 107.46 um to
+195.48 um, with the origin at the lower-left corner of the die. It has a hard
+placement blockage, routing obstructions on every layer from M1 to M9, no
+rows and no power grid. The rows of the core start 1.08 um inside the die on
+every side. The sizes are computed by ``flow/outline.py``, and the step count
+is ``OUTLINE_STEPS`` in ``flow/config.mk``.
+
+Banks
+-----
+
+The eight ``fakeram_256x64`` banks have all their pins on the left edge on M4.
+They are placed as two rows of two mirrored pairs. In each pair the left bank
+is mirrored (MY), so that both pin edges face a shared channel that opens
+toward the crossbar at the notch's inner corner.
+
+=============  ==================================  ============================
+banks          row                                 lower-left corner of row
+=============  ==================================  ============================
+0 to 3         along the bottom edge, under the    (154.79, 1.104) um
+               notch, flush with the right edge
+4 to 7         along the top edge of the upper     (47.33, 152.4) um
+               left leg, 10.8 um clear of the
+               notch edge
+=============  ==================================  ============================
+
+Each channel is 10.8 um wide. The two banks of a channel bring 278 signal
+pins into it, and at the channel mouth the vertical layers M3, M5 and M7 give
+64 tracks per um. At half of that capacity, 278 nets need 8.7 um, which is
+rounded up to 200 sites. Beside each pin edge a strip 1.62 um wide is kept
+free of logic by a soft placement blockage. It holds the hold buffers that the
+SRAM inputs need at every corner, about five BUFx2 (0.073 um2) on each of the
+74 data and control inputs, which is 27 um2 a bank or 40% of the strip. The
+soft blockage holds off global placement only, so the hold repair after the
+clock tree can fill it.
+
+Pin order
+---------
+
+Every port is placed by ``flow/pins.tcl`` in the order below. Pins are spread
+evenly along their span and alternate between the two layers that are listed,
+starting with the first. The query and point write pins sit just inside the
+L, with their outer edge on the notch boundary.
+
+=======================  ==========  ===========================  ==========================================
+edge                     layers      span                         order
+=======================  ==========  ===========================  ==========================================
+notch, vertical inner    M4, M6      x = 146.61 um, y from        ``qry_valid``, ``qry_ready``,
+edge                                 108.46 to 194.48 um,         ``qry_data[0]`` to ``qry_data[255]``
+                                     upward from the inner
+                                     corner
+notch, horizontal        M5, M7      y = 107.46 um, x from        ``pw_valid``, ``pw_ready``,
+inner edge                           147.61 to 243.35 um,         ``pw_slot[0]`` to ``pw_slot[10]``,
+                                     rightward from the inner     ``pw_point[0]`` to ``pw_point[47]``
+                                     corner
+left edge                M4, M6      y from 77.74 to 117.74 um,   ``nrm_valid``, ``nrm_ready``,
+                                     upward                       ``nrm_data[0]`` to ``nrm_data[63]``
+bottom edge, left of     M5, M7      x from 8.0 to 146.79 um,     ``scan_in[0]`` to ``scan_in[7]``,
+the banks                            rightward                    ``scan_out[0]`` to ``scan_out[7]``,
+                                                                  ``scan_en``, ``axi_aresetn``,
+                                                                  AXI write address, write data, write
+                                                                  response, read address and read data
+                                                                  channels, ``cfg_clk``, ``core_rst_n``,
+                                                                  ``core_clk``
+=======================  ==========  ===========================  ==========================================
+
+Within the AXI group the order is ``axi_awvalid``, ``axi_awready``,
+``axi_awaddr[0]`` to ``[11]``, ``axi_wvalid``, ``axi_wready``,
+``axi_wdata[0]`` to ``[31]``, ``axi_wstrb[0]`` to ``[3]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[0]`` to ``[1]``, ``axi_arvalid``,
+``axi_arready``, ``axi_araddr[0]`` to ``[11]``, ``axi_rvalid``,
+``axi_rready``, ``axi_rdata[0]`` to ``[31]``, ``axi_rresp[0]`` to ``[1]``.
+
+The kNN unit should present its query and point write pins in the same order
+along the facing notch edges, so that the buses cross the gap without
+twisting.
+
+Clocks
+------
+
+``cfg_clk`` is ``core_clk`` divided by two in the chip's clock controller,
+and its rising edges coincide with every second ``core_clk`` rising edge at
+the ports. The block times the two clocks together and has no synchronizer
+between them. The constraints allow 25 ps of skew between the two clock ports
+in both directions, so the chip must deliver the two clocks to
+``core_clk`` and ``cfg_clk`` within 25 ps of each other at both corners.
+
+Both clock pins are on the bottom edge, 1.1 um apart. The clock trees of the
+block start at these pins.
+
+Resets
+------
+
+Both resets are synchronous and active low, and each must be held low for at
+least two cycles of its own clock. The interface specification (section
+Resets) gives their full effect. In short:
+
+==============  ==========  ===========================================================
+reset           clock       effect while it is asserted
+==============  ==========  ===========================================================
+``core_rst_n``  core_clk    ``qry_ready``, ``pw_ready`` and ``nrm_valid`` are low,
+                            queries in flight and buffered point writes are dropped, the
+                            event counters and ``STATUS.LATE`` clear. The point window
+                            must be written again before any query reads it.
+``axi_aresetn`` cfg_clk     The AXI ready and valid outputs are low and the registers
+                            take their reset values. The core keeps running.
+==============  ==========  ===========================================================
+
+A reset of one domain leaves the other domain alone, so you can reset them
+separately. The chip must drive each reset from a register on the reset's
+own clock, because the block registers it only once and the input is timed
+against that clock with the budget of the other ports.
+
+Scan
+----
+
+Every flip-flop is an SDFH scan flop with its scan enable on ``scan_en``. The
+chains are stitched in placement order from ``scan_in[i]`` to
+``scan_out[i]``, and no chain mixes the two clocks. The chains are shared out
+by flop count. ``core_clk`` takes the first chains and ``cfg_clk`` the last,
+at least one. The SDFH cell has only an inverted output, so the data inverts
+at every stage along a chain. In shift mode both clock ports run at 5.0 ns
+with ``scan_en`` held at 1.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its power pins are the
+M9 straps. The grid is built from the following parts:
+
+* the M1 and M2 rails of the standard cell rows,
+* straps on M8 (horizontal) and M9 (vertical), 1.6 um wide, a VDD and a VSS
+  strap 2.0 um apart in every 10.8 um,
+* via stacks from the M2 rails to the M9 straps, and between the M8 and M9
+  straps,
+* via stacks from the banks' M4 supply pins to the M9 straps.
+
+No layer below M8 carries a strap. The 10.8 um pitch puts a VDD and a VSS
+strap over every 16.72 um wide bank. The grid stops at the notch, so the kNN
+unit can run its own grid over it.
+
+The static IR drop limit is 3% of the supply on each rail at the slow corner,
+with 3 mW for each SRAM macro. The block's analysis feeds each rail at bump
+positions that are assumed here and must be confirmed by the chip: a bump of
+each rail every 50 um in both directions, the VSS bumps offset from the VDD
+bumps by 25 um in x and y, each bump reaching the M9 straps under it, and no
+bump over the notch. The drop in the package and the chip grid down to the
+bumps is not part of the block's 3%, and the chip's own budget must allow for
+the block's drop on top of its own.

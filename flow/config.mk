@@ -1,0 +1,58 @@
+# Natrolite-SNE flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = natrolite_sne
+export DESIGN_NICKNAME = natrolite_sne
+export PLATFORM = asap7
+
+# Synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/natrolite_sne_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export VERILOG_TOP_PARAMS = LANES 1
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Outline in steps of 1.35 um by 1.08 um
+OUTLINE_SCRIPT := $(or $(PYTHON_EXE),/usr/bin/python3) $(FLOW_DIR)/outline.py
+export OUTLINE_STEPS ?= 173
+export DIE_AREA := $(shell $(OUTLINE_SCRIPT) die $(OUTLINE_STEPS))
+export CORE_AREA := $(shell $(OUTLINE_SCRIPT) core $(OUTLINE_STEPS))
+export NOTCH_AREA := $(shell $(OUTLINE_SCRIPT) notch $(OUTLINE_STEPS))
+
+# Floorplan
+# Drop the synthesis buffers in place of the floorplan's setup repair, which spent
+# nine minutes on wire-load timing that global placement replaces anyway.
+export REMOVE_ABC_BUFFERS = 1
+# Place the pins from the footprint hook, which also keeps the stock pin placer
+# from moving them after global placement.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PLACE_REPAIR_TIMING ?= 1
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 10
