@@ -30,7 +30,7 @@ PLACE_VARIABLES = PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN TNS_END_P
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT CORNERS
 
-.PHONY: synth floorplan place ci-place image clean FORCE
+.PHONY: synth floorplan place ci-place image map clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -38,6 +38,7 @@ floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
 ci-place: $(BUILD_DIR)/ci/placed.odb
 image: $(BUILD_DIR)/placed.png
+map: $(BUILD_DIR)/placed_map.png
 
 # Record the content of a stage's inputs
 # The record is rewritten only when the content differs, so a stage reruns on a
@@ -92,3 +93,7 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb flow/placement_image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Draw the placement density map by unit
+$(BUILD_DIR)/placed_map.png: $(BUILD_DIR)/placed.odb flow/placement_map.py
+	openroad -python -exit flow/placement_map.py $< $@

@@ -1,0 +1,13 @@
+Natrolite-SNE runs
+==================
+
+One row for each run that decided something. Timing is setup at the SS
+corner with the constraints of the functional mode. Hold, overflow and DRC
+figures stand empty until the clock tree and routing are run.
+
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
+run    commit      LANES    stage        WNS (ps)    TNS (ps)        hold  overflow  DRC    area (um2)        record
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
+r01    e0d0bf4     2 and 1  synthesis                                                       19,583, 17,790    r01_first_synthesis.rst
+r02    0c116d2     2        placement    -313.6      -418,830                               16,711            r02_first_placement.rst
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
