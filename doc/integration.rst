@@ -25,40 +25,12 @@ the scan flops and the eight SRAM macros. The outline is stepped in units of
 height stays on the 0.27 um row grid and the ratio is exactly 1.25. The notch
 height is rounded to a whole row.
 
-The figures come from a synthesis of the full RTL with ``LANES = 2``, in
-which every flop is mapped to DFFHQN and later swapped for the 0.27 um wider
-SDFH.
+The sizes are derived in the specification (section Floorplan) from the
+first synthesis of the one-lane netlist: a bounding box of 233.55 x 186.84 um
+with a notch of 93.42 x 83.97 um. Every flop is mapped to DFFHQN in synthesis
+and later swapped for the 0.27 um wider SDFH, which the sizing counts.
 
-==========================================  ==============
-item                                        value
-==========================================  ==============
-standard cells after synthesis              116,139
-flip-flops, all swapped for SDFH            10,972
-standard cell area                          14,216.4 um2
-added by the scan flops (0.073 um2 each)    799.9 um2
-eight fakeram_256x64 (16.72 x 42 um)        5,617.9 um2
-area to place                               20,634.2 um2
-L area needed at 53%                        38,932.5 um2
-bounding box needed (L area / 0.82)         47,478.6 um2
-height needed (box / 1.25, square root)     194.89 um
-==========================================  ==============
-
-The height is rounded up to 181 steps of 1.08 um. The resulting outline is
-given below, in the form to copy into the specification (section Floorplan).
-
-=======================  =============
-dimension                value
-=======================  =============
-bounding box width       244.35 um
-bounding box height      195.48 um
-notch width              97.74 um
-notch height             88.02 um
-L area                   39,162.5 um2
-utilization over the L   52.7%
-=======================  =============
-
-The notch spans x from 146.61 um to 244.35 um and y from 107.46 um to
-195.48 um, with the origin at the lower-left corner of the die. It has a hard
+The notch is the upper-right corner of the die. It has a hard
 placement blockage, routing obstructions on every layer from M1 to M9, no
 rows and no power grid. The rows of the core start 1.08 um inside the die on
 every side. The sizes are computed by ``flow/outline.py``, and the step count
@@ -72,15 +44,15 @@ They are placed as two rows of two mirrored pairs. In each pair the left bank
 is mirrored (MY), so that both pin edges face a shared channel that opens
 toward the crossbar at the notch's inner corner.
 
-=============  ==================================  ============================
-banks          row                                 lower-left corner of row
-=============  ==================================  ============================
-0 to 3         along the bottom edge, under the    (154.79, 1.104) um
+=============  ==================================
+banks          row
+=============  ==================================
+0 to 3         along the bottom edge, under the
                notch, flush with the right edge
-4 to 7         along the top edge of the upper     (47.33, 152.4) um
+4 to 7         along the top edge of the upper
                left leg, 10.8 um clear of the
                notch edge
-=============  ==================================  ============================
+=============  ==================================
 
 Each channel is 10.8 um wide. The two banks of a channel bring 278 signal
 pins into it, and at the channel mouth the vertical layers M3, M5 and M7 give
@@ -100,27 +72,24 @@ evenly along their span and alternate between the two layers that are listed,
 starting with the first. The query and point write pins sit just inside the
 L, with their outer edge on the notch boundary.
 
-=======================  ==========  ===========================  ==========================================
-edge                     layers      span                         order
-=======================  ==========  ===========================  ==========================================
-notch, vertical inner    M4, M6      x = 146.61 um, y from        ``qry_valid``, ``qry_ready``,
-edge                                 108.46 to 194.48 um,         ``qry_data[0]`` to ``qry_data[255]``
-                                     upward from the inner
-                                     corner
-notch, horizontal        M5, M7      y = 107.46 um, x from        ``pw_valid``, ``pw_ready``,
-inner edge                           147.61 to 243.35 um,         ``pw_slot[0]`` to ``pw_slot[10]``,
-                                     rightward from the inner     ``pw_point[0]`` to ``pw_point[47]``
-                                     corner
-left edge                M4, M6      y from 77.74 to 117.74 um,   ``nrm_valid``, ``nrm_ready``,
-                                     upward                       ``nrm_data[0]`` to ``nrm_data[63]``
-bottom edge, left of     M5, M7      x from 8.0 to 146.79 um,     ``scan_in[0]`` to ``scan_in[7]``,
-the banks                            rightward                    ``scan_out[0]`` to ``scan_out[7]``,
-                                                                  ``scan_en``, ``axi_aresetn``,
-                                                                  AXI write address, write data, write
-                                                                  response, read address and read data
-                                                                  channels, ``cfg_clk``, ``core_rst_n``,
-                                                                  ``core_clk``
-=======================  ==========  ===========================  ==========================================
+=======================  ==========  ======================  ==========================================
+edge                     layers      span                    order
+=======================  ==========  ======================  ==========================================
+notch, vertical inner    M4, M6      whole edge, upward      ``qry_valid``, ``qry_ready``,
+edge                                 from the inner corner   ``qry_data[0]`` to ``qry_data[255]``
+notch, horizontal        M5, M7      whole edge, rightward   ``pw_valid``, ``pw_ready``,
+inner edge                           from the inner corner   ``pw_slot[0]`` to ``pw_slot[10]``,
+                                                             ``pw_point[0]`` to ``pw_point[47]``
+left edge                M4, M6      40 um about the         ``nrm_valid``, ``nrm_ready``,
+                                     middle, upward          ``nrm_data[0]`` to ``nrm_data[63]``
+bottom edge, left of     M5, M7      from 8 um to the        ``scan_in[0]`` to ``scan_in[7]``,
+the banks                            banks, rightward        ``scan_out[0]`` to ``scan_out[7]``,
+                                                             ``scan_en``, ``axi_aresetn``,
+                                                             AXI write address, write data, write
+                                                             response, read address and read data
+                                                             channels, ``cfg_clk``, ``core_rst_n``,
+                                                             ``core_clk``
+=======================  ==========  ======================  ==========================================
 
 Within the AXI group the order is ``axi_awvalid``, ``axi_awready``,
 ``axi_awaddr[0]`` to ``[11]``, ``axi_wvalid``, ``axi_wready``,
@@ -153,16 +122,16 @@ Both resets are synchronous and active low, and each must be held low for at
 least two cycles of its own clock. The interface specification (section
 Resets) gives their full effect. In short:
 
-==============  ==========  ===========================================================
-reset           clock       effect while it is asserted
-==============  ==========  ===========================================================
-``core_rst_n``  core_clk    ``qry_ready``, ``pw_ready`` and ``nrm_valid`` are low,
-                            queries in flight and buffered point writes are dropped, the
-                            event counters and ``STATUS.LATE`` clear. The point window
-                            must be written again before any query reads it.
-``axi_aresetn`` cfg_clk     The AXI ready and valid outputs are low and the registers
-                            take their reset values. The core keeps running.
-==============  ==========  ===========================================================
+===============  ==========  ===========================================================
+reset            clock       effect while it is asserted
+===============  ==========  ===========================================================
+``core_rst_n``   core_clk    ``qry_ready``, ``pw_ready`` and ``nrm_valid`` are low,
+                             queries in flight and buffered point writes are dropped, the
+                             event counters and ``STATUS.LATE`` clear. The point window
+                             must be written again before any query reads it.
+``axi_aresetn``  cfg_clk     The AXI ready and valid outputs are low and the registers
+                             take their reset values. The core keeps running.
+===============  ==========  ===========================================================
 
 A reset of one domain leaves the other domain alone, so you can reset them
 separately. The chip must drive each reset from a register on the reset's

@@ -359,7 +359,36 @@ tall, so the L's area is 0.82 of the bounding box. The kNN search unit sits in
 the notch. The notch has a hard placement blockage and routing blockages on
 every layer, no rows and no power grid.
 
-FLOORPLAN-SIZES
+The outline is sized from the first synthesis of the one-lane netlist (run
+r03), counting the standard cells, the extra width of the scan flops and the
+eight banks, at 53% utilization of the L:
+
+==========================================  ==============
+item                                        value
+==========================================  ==============
+standard cell area after synthesis          12,423 um2
+extra area of 9,843 scan flops              718 um2
+eight banks (16.72 x 42 um)                 5,618 um2
+area to place                               18,759 um2
+L area at 53%                               35,394 um2
+bounding box (L area / 0.82)                43,163 um2
+height of the box, sqrt(box / 1.25)         185.8 um
+==========================================  ==============
+
+The height is rounded up to 173 steps of 1.08 um, with the width at 1.35 um a
+step, so that both edges stay on the row and site grids:
+
+=======================  =============
+dimension                value
+=======================  =============
+bounding box             233.55 x 186.84 um
+notch                    93.42 x 83.97 um
+notch lower-left corner  (140.13, 102.87) um
+L area                   35,792 um2
+utilization at sizing    52.4%
+=======================  =============
+
+The outline is fixed at RTL freeze, which has not been reached.
 
 ================================  ==============================================
 region                            contents

@@ -4,6 +4,8 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export NUM_CORES=${NUM_CORES:-8}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 
 passed=0
 failed=0
