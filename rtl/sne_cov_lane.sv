@@ -20,6 +20,63 @@ module sne_cov_lane (
   localparam logic [PRODUCTS-1:0][1:0] FIRST_AXIS = {2'd1, 2'd0, 2'd0, 2'd2, 2'd1, 2'd0};
   localparam logic [PRODUCTS-1:0][1:0] SECOND_AXIS = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
 
+  // Reduce four words to a save and a carry word
+  // The free bit 0 of each carry layer takes one of the two bits of ones.
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                           input logic [31:0] c, input logic [31:0] d,
+                                           input logic [1:0] ones);
+    logic [31:0] save;
+    logic [31:0] carry;
+    save = a ^ b ^ c;
+    carry = {((a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0])), ones[0]};
+    return {save ^ carry ^ d, ((save[30:0] & carry[30:0]) | (save[30:0] & d[30:0]) | (carry[30:0] & d[30:0])), ones[1]};
+  endfunction
+
+  // Multiply two signed 12-bit values into a save and a carry word
+  // The top row is inverted and its missing one enters as a carry bit.
+  function automatic logic [63:0] multiply(input logic [11:0] multiplicand, input logic [11:0] multiplier);
+    logic [31:0] extended;
+    logic [15:0][31:0] rows;
+    logic [7:0][31:0] first_level;
+    logic [3:0][31:0] second_level;
+    extended = {{20{multiplicand[11]}}, multiplicand};
+    for (int row = 0; row < 16; row++) begin
+      if (row >= 12) begin
+        rows[row] = '0;
+      end else if (row == 11) begin
+        rows[row] = multiplier[row] ? ~(extended << row) : '0;
+      end else begin
+        rows[row] = multiplier[row] ? (extended << row) : '0;
+      end
+    end
+    for (int group = 0; group < 4; group++) begin
+      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3],
+                                           {1'b0, group == 0 ? multiplier[11] : 1'b0});
+    end
+    for (int group = 0; group < 2; group++) begin
+      second_level[2*group +: 2] = compress(first_level[4*group], first_level[4*group+1],
+                                            first_level[4*group+2], first_level[4*group+3], 2'b00);
+    end
+    return compress(second_level[0], second_level[1], second_level[2], second_level[3], 2'b00);
+  endfunction
+
+  // Add two words with a Kogge-Stone carry tree
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    half_sum = propagate_bits;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int position = 31; position >= distance; position--) begin
+        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
   logic gated_clk;
   logic lane_busy;
 
@@ -33,8 +90,8 @@ module sne_cov_lane (
   logic [3:0] seq_a;
 
   logic [AXES-1:0][11:0] offset_b;
-  logic [PRODUCTS-1:0][17:0] product_low_b;
-  logic [PRODUCTS-1:0][17:0] product_high_b;
+  logic [PRODUCTS-1:0][26:0] product_save_b;
+  logic [PRODUCTS-1:0][26:0] product_carry_b;
   logic valid_b;
   logic close_b;
   logic [3:0] seq_b;
@@ -43,6 +100,17 @@ module sne_cov_lane (
   logic [4:0] count;
   logic [AXES-1:0][15:0] offset_sum;
   logic [PRODUCTS-1:0][26:0] product_sum;
+
+  logic [AXES-1:0][15:0] offset_base;
+  logic [AXES-1:0][15:0] offset_term;
+  logic [AXES-1:0][31:0] offset_next;
+  logic [PRODUCTS-1:0][26:0] product_base;
+  logic [PRODUCTS-1:0][26:0] product_save_term;
+  logic [PRODUCTS-1:0][26:0] product_carry_term;
+  logic [PRODUCTS-1:0][63:0] product_words;
+  logic [PRODUCTS-1:0][26:0] product_save_next;
+  logic [PRODUCTS-1:0][26:0] product_carry_next;
+  logic [PRODUCTS-1:0][31:0] product_next;
 
   // Gate the datapath clock
   assign lane_busy = beat_valid | beat_close | valid_a | close_a | valid_b | close_b | clear;
@@ -55,11 +123,14 @@ module sne_cov_lane (
   );
 
   // Form offsets and range check
+  // The difference is taken as point + ~query + 1 on the prefix adder, with the
+  // one in a low guard bit. An offset lies in -2047 to 2047 when bits 16 to 11
+  // agree, except for -2048.
   always_comb begin
     for (int axis = 0; axis < AXES; axis++) begin
-      offset[axis] = $signed({beat_point[16*axis+15], beat_point[16*axis +: 16]})
-                   - $signed({beat_query[16*axis+15], beat_query[16*axis +: 16]});
-      in_range[axis] = ($signed(offset[axis]) >= -17'sd2047) && ($signed(offset[axis]) <= 17'sd2047);
+      offset[axis] = 17'(prefix_sum({14'd0, beat_point[16*axis+15], beat_point[16*axis +: 16], 1'b1},
+                                    {14'd0, ~beat_query[16*axis+15], ~beat_query[16*axis +: 16], 1'b1}) >> 1);
+      in_range[axis] = (~|offset[axis][16:11]) | (&offset[axis][16:11] & |offset[axis][10:0]);
     end
   end
 
@@ -83,15 +154,20 @@ module sne_cov_lane (
     end
   end
 
-  // Stage B partial products
-  // Each product is kept as two 12 x 6 halves, and the accumulator adds both.
-  // A full 12 x 12 multiplier and its carry chain do not fit one cycle at SS.
+  // Stage B products in carry-save form
+  // Each product is kept as a save and a carry word, and the accumulator adds
+  // both. A 12 x 12 multiplier with its own carry chain does not fit one cycle
+  // at SS.
+  always_comb begin
+    for (int index = 0; index < PRODUCTS; index++) begin
+      product_words[index] = multiply(offset_a[FIRST_AXIS[index]], offset_a[SECOND_AXIS[index]]);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_low_b[index] <= $signed(offset_a[FIRST_AXIS[index]])
-                            * $signed({1'b0, offset_a[SECOND_AXIS[index]][5:0]});
-      product_high_b[index] <= $signed(offset_a[FIRST_AXIS[index]])
-                             * $signed(offset_a[SECOND_AXIS[index]][11:6]);
+      product_save_b[index] <= product_words[index][58:32];
+      product_carry_b[index] <= product_words[index][26:0];
     end
     offset_b <= offset_a;
     seq_b <= seq_a;
@@ -111,16 +187,33 @@ module sne_cov_lane (
   // The sums of a closed query stay readable for exactly one cycle (sum_valid).
   // The next edge starts the following query from zero, so its first beat can
   // already be in stage B.
+  // The adds are written as prefix adders, because a plain 27-bit carry chain
+  // after the operand selection does not fit one cycle at SS.
+  always_comb begin
+    for (int axis = 0; axis < AXES; axis++) begin
+      offset_base[axis] = clear ? 16'd0 : offset_sum[axis];
+      offset_term[axis] = valid_b ? {{4{offset_b[axis][11]}}, offset_b[axis]} : 16'd0;
+      offset_next[axis] = prefix_sum({16'd0, offset_base[axis]}, {16'd0, offset_term[axis]});
+    end
+    for (int index = 0; index < PRODUCTS; index++) begin
+      product_base[index] = clear ? 27'd0 : product_sum[index];
+      product_save_term[index] = valid_b ? product_save_b[index] : 27'd0;
+      product_carry_term[index] = valid_b ? product_carry_b[index] : 27'd0;
+      product_save_next[index] = product_base[index] ^ product_save_term[index] ^ product_carry_term[index];
+      product_carry_next[index] = {(product_base[index][25:0] & product_save_term[index][25:0])
+                                 | (product_base[index][25:0] & product_carry_term[index][25:0])
+                                 | (product_save_term[index][25:0] & product_carry_term[index][25:0]), 1'b0};
+      product_next[index] = prefix_sum({5'd0, product_save_next[index]}, {5'd0, product_carry_next[index]});
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     count <= (clear ? 5'd0 : count) + {4'd0, valid_b};
     for (int axis = 0; axis < AXES; axis++) begin
-      offset_sum[axis] <= (clear ? 16'd0 : offset_sum[axis])
-                        + (valid_b ? {{4{offset_b[axis][11]}}, offset_b[axis]} : 16'd0);
+      offset_sum[axis] <= offset_next[axis][15:0];
     end
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_sum[index] <= (clear ? 27'd0 : product_sum[index])
-                          + (valid_b ? {{9{product_low_b[index][17]}}, product_low_b[index]} : 27'd0)
-                          + (valid_b ? {{3{product_high_b[index][17]}}, product_high_b[index], 6'd0} : 27'd0);
+      product_sum[index] <= product_next[index][26:0];
     end
     sum_seq <= seq_b;
   end

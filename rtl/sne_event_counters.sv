@@ -16,26 +16,55 @@ module sne_event_counters (
   output logic        status_late
 );
 
+  localparam int COUNTERS = 5;
+
+  logic [COUNTERS-1:0] event_pulse;
+  logic [COUNTERS-1:0][15:0] low_half;
+  logic [COUNTERS-1:0][15:0] high_half;
+  logic [COUNTERS-1:0][15:0] low_next;
+  logic [COUNTERS-1:0][15:0] high_next;
+  logic [COUNTERS-1:0] low_full;
+
   logic clear_seen;
   logic late_seen;
   logic clear_now;
 
+  assign event_pulse = {two_frame_accepted, write_accepted, late_event, normal_sent, query_accepted};
+
   // Count events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      query_count <= '0;
-      normal_count <= '0;
-      late_count <= '0;
-      write_count <= '0;
-      two_frame_count <= '0;
-    end else begin
-      query_count <= query_count + 32'(query_accepted);
-      normal_count <= normal_count + 32'(normal_sent);
-      late_count <= late_count + 32'(late_event);
-      write_count <= write_count + 32'(write_accepted);
-      two_frame_count <= two_frame_count + 32'(two_frame_accepted);
+  // Each half is incremented from its own register and the event only picks
+  // the result, because the pulses arrive late from the input ports. low_full
+  // marks a low half of all ones, so the high half steps at the wrap edge.
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      low_next[index] = low_half[index] + 16'd1;
+      high_next[index] = high_half[index] + 16'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low_half <= '0;
+      high_half <= '0;
+      low_full <= '0;
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (event_pulse[index]) begin
+          low_half[index] <= low_next[index];
+          low_full[index] <= (low_half[index] == 16'hFFFE);
+          if (low_full[index]) begin
+            high_half[index] <= high_next[index];
+          end
+        end
+      end
+    end
+  end
+
+  assign query_count = {high_half[0], low_half[0]};
+  assign normal_count = {high_half[1], low_half[1]};
+  assign late_count = {high_half[2], low_half[2]};
+  assign write_count = {high_half[3], low_half[3]};
+  assign two_frame_count = {high_half[4], low_half[4]};
 
   // Find first core cycle of a clear
   assign clear_now = status_clear & ~clear_seen;

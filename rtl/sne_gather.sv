@@ -67,6 +67,20 @@ module sne_gather #(
     return total > 3'd2;
   endfunction
 
+  function automatic logic at_most_one(input logic [15:0] value);
+    logic [15:0] any;
+    logic [15:0] several;
+    any = value;
+    several = '0;
+    for (int width = 1; width < 16; width = width * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * width) begin
+        several[i] = several[i] | several[i+width] | (any[i] & any[i+width]);
+        any[i] = any[i] | any[i+width];
+      end
+    end
+    return !several[0];
+  endfunction
+
   function automatic logic [15:0] highest_bit(input logic [15:0] value);
     logic [15:0] mirrored;
     logic [15:0] result;
@@ -240,15 +254,17 @@ module sne_gather #(
         assign front_index[b] = head_valid[b] ? head_index[b] : tail_index[b];
       end
     end else begin : g_one_lane
-      // Count neighbors per bank
+      // Find a bank with 15 or more neighbors
+      // A bank holds more than 14 neighbors when at most one of the 16 entries
+      // misses it. The misses are checked by a tree instead of a 16-step count,
+      // which does not fit one cycle after the query registers at SS.
       always_comb begin
-        logic [4:0] count;
+        logic [15:0] misses;
         two_frame_decision = 1'b0;
         for (int b = 0; b < 8; b++) begin
-          count = '0;
           for (int i = 0; i < 16; i++)
-            count = count + 5'(query_mask[i] && bank[i] == 3'(b));
-          if (count > 5'd14)
+            misses[i] = !(query_mask[i] && bank[i] == 3'(b));
+          if (at_most_one(misses))
             two_frame_decision = 1'b1;
         end
       end

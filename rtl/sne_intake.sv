@@ -53,6 +53,8 @@ module sne_intake #(
   logic [11:0]            query_tag;
   logic [47:0]            query_origin;
   logic [50:0]            query_flip;
+  logic                   flip_load;
+  logic [50:0]            flip_value;
   logic [11:0]            tag_table  [16];
   logic [50:0]            flip_table [16];
 
@@ -146,11 +148,24 @@ module sne_intake #(
   end
 
   // Write tag and flip reference
+  // The flip reference is written one edge after the tag, because the
+  // subtraction and the table write enable do not fit one cycle at SS. The
+  // table is read near the end of the latency, and query_seq holds until the
+  // next acceptance a frame later.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flip_load <= 1'b0;
+    else
+      flip_load <= query_load;
+  end
+
   always_ff @(posedge clk) begin
     if (query_load) begin
-      tag_table[query_seq]  <= query_tag;
-      flip_table[query_seq] <= query_flip;
+      tag_table[query_seq] <= query_tag;
+      flip_value <= query_flip;
     end
+    if (flip_load)
+      flip_table[query_seq] <= flip_value;
   end
 
   assign table_tag  = tag_table[table_seq];

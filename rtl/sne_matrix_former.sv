@@ -18,13 +18,88 @@ module sne_matrix_former #(
   localparam int AXES = 3;
   localparam int ENTRIES = 6;
 
+  // Reduce four words to a save and a carry word
+  // The free bit 0 of each carry layer takes one of the two bits of ones.
+  function automatic logic [63:0] compress(input logic [31:0] a, input logic [31:0] b,
+                                           input logic [31:0] c, input logic [31:0] d,
+                                           input logic [1:0] ones);
+    logic [31:0] save;
+    logic [31:0] carry;
+    save = a ^ b ^ c;
+    carry = {((a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0])), ones[0]};
+    return {save ^ carry ^ d, ((save[30:0] & carry[30:0]) | (save[30:0] & d[30:0]) | (carry[30:0] & d[30:0])), ones[1]};
+  endfunction
+
+  // Multiply into a save and a carry word
+  // The rows are reduced by a tree of 4:2 compressors and the carry-propagate
+  // add is left to the next stage. For a signed multiplier the top row is
+  // inverted and its missing one enters as a carry bit.
+  function automatic logic [63:0] multiply(input logic [31:0] multiplicand, input logic [15:0] multiplier,
+                                           input int width, input logic is_signed);
+    logic [15:0][31:0] rows;
+    logic [7:0][31:0] first_level;
+    logic [3:0][31:0] second_level;
+    logic correction;
+    correction = is_signed & multiplier[width-1];
+    for (int row = 0; row < 16; row++) begin
+      if (row >= width) begin
+        rows[row] = '0;
+      end else if (is_signed && row == width - 1) begin
+        rows[row] = multiplier[row] ? ~(multiplicand << row) : '0;
+      end else begin
+        rows[row] = multiplier[row] ? (multiplicand << row) : '0;
+      end
+    end
+    for (int group = 0; group < 4; group++) begin
+      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3],
+                                           {1'b0, group == 0 ? correction : 1'b0});
+    end
+    for (int group = 0; group < 2; group++) begin
+      second_level[2*group +: 2] = compress(first_level[4*group], first_level[4*group+1],
+                                            first_level[4*group+2], first_level[4*group+3], 2'b00);
+    end
+    return compress(second_level[0], second_level[1], second_level[2], second_level[3], 2'b00);
+  endfunction
+
+  // Pair the offsets of each group as first and second factor
+  function automatic logic [2:0][1:0][1:0][15:0] pair_offsets(input logic [2:0][15:0] offsets);
+    logic [2:0][1:0][1:0][15:0] factors;
+    factors[0][0] = {offsets[0], offsets[0]};
+    factors[0][1] = {offsets[1], offsets[1]};
+    factors[1][0] = {offsets[2], offsets[2]};
+    factors[1][1] = {offsets[1], offsets[0]};
+    factors[2][0] = {offsets[2], offsets[0]};
+    factors[2][1] = {offsets[2], offsets[1]};
+    return factors;
+  endfunction
+
+  // Add two words with a Kogge-Stone carry tree
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] half_sum;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    half_sum = propagate_bits;
+    for (int distance = 1; distance < 32; distance = distance * 2) begin
+      for (int position = 31; position >= distance; position--) begin
+        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[30:0], 1'b0};
+  endfunction
+
   logic [4:0] total_count;
   logic [AXES-1:0][15:0] total_offsets;
   logic [ENTRIES-1:0][26:0] total_products;
 
   logic [1:0] slot_valid;
   logic [1:0][4:0] slot_count;
-  logic [1:0][AXES-1:0][15:0] slot_offsets;
+  logic [AXES-1:0][15:0] waiting_offsets;
+  logic [2:0][1:0][1:0][15:0] total_factors;
+  logic [2:0][1:0][1:0][15:0] waiting_factors;
+  logic [2:0][1:0][1:0][15:0] slot_factors;
   logic [1:0][ENTRIES-1:0][26:0] slot_products;
   logic [1:0][3:0] slot_seq;
   logic [1:0] group;
@@ -38,11 +113,17 @@ module sne_matrix_former #(
 
   logic product_valid;
   logic [1:0] product_group;
-  logic [1:0][31:0] count_product;
-  logic [1:0][31:0] sum_product;
+  logic [1:0][31:0] count_save;
+  logic [1:0][31:0] count_carry;
+  logic [1:0][31:0] sum_save;
+  logic [1:0][31:0] sum_carry;
   logic [3:0] product_seq;
   logic product_degenerate;
 
+  logic [1:0][31:0] difference_save;
+  logic [1:0][31:0] difference_carry;
+  logic [1:0][31:0] negated_save;
+  logic [1:0][31:0] negated_carry;
   logic [1:0][31:0] difference;
   logic [1:0][31:0] negated_difference;
 
@@ -64,9 +145,10 @@ module sne_matrix_former #(
 
   logic [ENTRIES-1:0] fits_base;
   logic [ENTRIES-1:0] fits_next;
-  logic [ENTRIES-1:0][16:0] rounding_input;
-  logic [ENTRIES-1:0][16:0] rounded_up;
-  logic [ENTRIES-1:0][17:0] rounded_down;
+  logic [2:0][ENTRIES-1:0][16:0] rounding_input;
+  logic [2:0][ENTRIES-1:0][16:0] rounded_up;
+  logic [2:0][ENTRIES-1:0][17:0] rounded_down;
+  logic [2:0][ENTRIES-1:0][15:0] rounded;
 
   // Add lane totals
   always_comb begin
@@ -76,10 +158,10 @@ module sne_matrix_former #(
     for (int lane = 0; lane < LANES; lane++) begin
       total_count = total_count + lane_count[lane];
       for (int axis = 0; axis < AXES; axis++) begin
-        total_offsets[axis] = total_offsets[axis] + lane_offsets[lane][axis];
+        total_offsets[axis] = 16'(prefix_sum({16'd0, total_offsets[axis]}, {16'd0, lane_offsets[lane][axis]}));
       end
       for (int index = 0; index < ENTRIES; index++) begin
-        total_products[index] = total_products[index] + lane_products[lane][index];
+        total_products[index] = 27'(prefix_sum({5'd0, total_products[index]}, {5'd0, lane_products[lane][index]}));
       end
     end
   end
@@ -108,21 +190,34 @@ module sne_matrix_former #(
     end
   end
 
+  // Pair the offsets by group
+  // Groups 0, 1 and 2 form the entry pairs (xx, yy), (zz, xy) and (xz, yz).
+  assign total_factors = pair_offsets(total_offsets);
+  assign waiting_factors = pair_offsets(waiting_offsets);
+
+  // Load and rotate the slots
+  // The head slot turns its products and factors by one group a cycle, so the
+  // multipliers always read the same registers and need no operand multiplexer.
   always_ff @(posedge clk) begin
     if (slot_release && slot_valid[1]) begin
       slot_count[0] <= slot_count[1];
-      slot_offsets[0] <= slot_offsets[1];
+      slot_factors <= waiting_factors;
       slot_products[0] <= slot_products[1];
       slot_seq[0] <= slot_seq[1];
     end else if (lane_valid && (slot_release || !slot_valid[0])) begin
       slot_count[0] <= total_count;
-      slot_offsets[0] <= total_offsets;
+      slot_factors <= total_factors;
       slot_products[0] <= total_products;
       slot_seq[0] <= lane_seq;
+    end else if (slot_valid[0]) begin
+      for (int index = 0; index < 3; index++) begin
+        slot_factors[index] <= slot_factors[(index + 1) % 3];
+        slot_products[0][2*index +: 2] <= slot_products[0][(2*index + 2) % ENTRIES +: 2];
+      end
     end
     if (lane_valid && (slot_release ? slot_valid[1] : slot_valid[0])) begin
       slot_count[1] <= total_count;
-      slot_offsets[1] <= total_offsets;
+      waiting_offsets <= total_offsets;
       slot_products[1] <= total_products;
       slot_seq[1] <= lane_seq;
     end
@@ -135,37 +230,15 @@ module sne_matrix_former #(
     end
   end
 
-  // Select operands by group
-  // Groups 0, 1 and 2 form the entry pairs (xx, yy), (zz, xy) and (xz, yz).
+  // Take operands from the head slot
   assign count_operand = slot_count[0];
 
   always_comb begin
-    case (group)
-      2'd0: begin
-        product_operand[0] = slot_products[0][0];
-        product_operand[1] = slot_products[0][1];
-        first_operand[0] = slot_offsets[0][0];
-        second_operand[0] = slot_offsets[0][0];
-        first_operand[1] = slot_offsets[0][1];
-        second_operand[1] = slot_offsets[0][1];
-      end
-      2'd1: begin
-        product_operand[0] = slot_products[0][2];
-        product_operand[1] = slot_products[0][3];
-        first_operand[0] = slot_offsets[0][2];
-        second_operand[0] = slot_offsets[0][2];
-        first_operand[1] = slot_offsets[0][0];
-        second_operand[1] = slot_offsets[0][1];
-      end
-      default: begin
-        product_operand[0] = slot_products[0][4];
-        product_operand[1] = slot_products[0][5];
-        first_operand[0] = slot_offsets[0][0];
-        second_operand[0] = slot_offsets[0][2];
-        first_operand[1] = slot_offsets[0][1];
-        second_operand[1] = slot_offsets[0][2];
-      end
-    endcase
+    for (int pair = 0; pair < 2; pair++) begin
+      product_operand[pair] = slot_products[0][pair];
+      first_operand[pair] = slot_factors[0][pair][0];
+      second_operand[pair] = slot_factors[0][pair][1];
+    end
   end
 
   // Multiply two entries a cycle
@@ -180,8 +253,10 @@ module sne_matrix_former #(
   always_ff @(posedge clk) begin
     if (slot_valid[0]) begin
       for (int pair = 0; pair < 2; pair++) begin
-        count_product[pair] <= $signed({1'b0, count_operand}) * $signed(product_operand[pair]);
-        sum_product[pair] <= $signed(first_operand[pair]) * $signed(second_operand[pair]);
+        {count_save[pair], count_carry[pair]} <=
+            multiply({{5{product_operand[pair][26]}}, product_operand[pair]}, {11'd0, count_operand}, 5, 1'b0);
+        {sum_save[pair], sum_carry[pair]} <=
+            multiply({{16{first_operand[pair][15]}}, first_operand[pair]}, second_operand[pair], 16, 1'b1);
       end
       product_group <= group;
     end
@@ -191,11 +266,25 @@ module sne_matrix_former #(
     end
   end
 
-  // Subtract and split sign
+  // Compress the products
+  // n S - S S and its negation are each reduced to a save and a carry word.
+  // The two ones complete the two inverted words.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      difference[pair] = count_product[pair] - sum_product[pair];
-      negated_difference[pair] = sum_product[pair] - count_product[pair];
+      {difference_save[pair], difference_carry[pair]} =
+          compress(count_save[pair], count_carry[pair], ~sum_save[pair], ~sum_carry[pair], 2'b11);
+      {negated_save[pair], negated_carry[pair]} =
+          compress(sum_save[pair], sum_carry[pair], ~count_save[pair], ~count_carry[pair], 2'b11);
+    end
+  end
+
+  // Add and split sign
+  // The two adds are written as prefix adders, because the default carry chain
+  // of a 32-bit add does not fit one core_clk cycle at the SS corner.
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      difference[pair] = prefix_sum(difference_save[pair], difference_carry[pair]);
+      negated_difference[pair] = prefix_sum(negated_save[pair], negated_carry[pair]);
     end
   end
 
@@ -270,24 +359,31 @@ module sne_matrix_former #(
     end
   end
 
-  // Round half away from zero
-  // A negative entry is formed as the inverse of (magnitude - 1), which needs
-  // one decrement instead of an increment and a negation.
+  // Round at all three shifts
+  // Every candidate is rounded in parallel with the fit test, so the choice is
+  // the last step before the holding buffer. A negative entry is formed as the
+  // inverse of (magnitude - 1), which needs one decrement instead of an
+  // increment and a negation.
+  always_comb begin
+    for (int extra = 0; extra < 3; extra++) begin
+      for (int index = 0; index < ENTRIES; index++) begin
+        rounding_input[extra][index] = shifted[index] >> extra;
+        rounded_up[extra][index] = rounding_input[extra][index] + 17'd1;
+        rounded_down[extra][index] = {1'b0, rounding_input[extra][index]} - 18'd1;
+        rounded[extra][index] = shifted_negative[index] ? ~rounded_down[extra][index][16:1] : rounded_up[extra][index][16:1];
+      end
+    end
+  end
+
+  // Choose the rounded matrix
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
       if (&fits_base) begin
-        rounding_input[index] = shifted[index];
+        result_matrix[16*index +: 16] = rounded[0][index];
       end else if (&fits_next) begin
-        rounding_input[index] = shifted[index] >> 1;
+        result_matrix[16*index +: 16] = rounded[1][index];
       end else begin
-        rounding_input[index] = shifted[index] >> 2;
-      end
-      rounded_up[index] = rounding_input[index] + 17'd1;
-      rounded_down[index] = {1'b0, rounding_input[index]} - 18'd1;
-      if (shifted_negative[index]) begin
-        result_matrix[16*index +: 16] = ~rounded_down[index][16:1];
-      end else begin
-        result_matrix[16*index +: 16] = rounded_up[index][16:1];
+        result_matrix[16*index +: 16] = rounded[2][index];
       end
     end
   end

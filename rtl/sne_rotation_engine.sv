@@ -1,5 +1,7 @@
 // Jacobi rotation engine
 
+// Keep the engine apart from the rest of the chip for the same reason as its steps
+(* keep_hierarchy *)
 module sne_rotation_engine (
     input  logic         clk,
     input  logic         rst_n,
@@ -24,6 +26,7 @@ module sne_rotation_engine (
   localparam longint CIK = 39797;
   localparam longint CK = 107922;
   localparam logic [39:0] CG_OFFSET = 40'(-(CG <<< 24));
+  localparam logic [39:0] QQ_OFFSET = 40'(CG - (CG <<< 24) + (64'd1 <<< 17) - 1);
   localparam logic [39:0] CIK_OFFSET = 40'(-(CIK <<< 23));
   localparam logic [39:0] CK_OFFSET = 40'(-(CK <<< 23));
 
@@ -95,8 +98,8 @@ module sne_rotation_engine (
   logic        pq_negative;
   logic [24:0] pq_quad;
   logic [22:0] diagonal_difference;
+  logic [22:0] reverse_difference;
   logic [22:0] diagonal_sum;
-  logic [24:0] difference_double;
   logic [24:0] x_start;
   logic [24:0] y_start;
 
@@ -108,9 +111,11 @@ module sne_rotation_engine (
   assign pq_quad = {a_pq[21], a_pq, 2'b00};
   assign x_start = (pq_quad ^ {25{pq_negative}}) + {24'd0, pq_negative};
 
+  // Subtract both ways and pick by the sign of a_pq
   assign diagonal_difference = {a_pp[21], a_pp} - {a_qq[21], a_qq};
-  assign difference_double = {diagonal_difference[22], diagonal_difference, 1'b0};
-  assign y_start = (difference_double ^ {25{~pq_negative}}) + {24'd0, ~pq_negative};
+  assign reverse_difference = {a_qq[21], a_qq} - {a_pp[21], a_pp};
+  assign y_start = pq_negative ? {diagonal_difference[22], diagonal_difference, 1'b0}
+                               : {reverse_difference[22], reverse_difference, 1'b0};
 
   assign diagonal_sum = {a_pp[21], a_pp} + {a_qq[21], a_qq};
 
@@ -173,12 +178,17 @@ module sne_rotation_engine (
   );
 
   // Stage 7: new diagonal entries
-  // The product is taken on x offset by 2^24, so the multiplier has no sign extension.
-  logic [39:0] length_product;
-  logic [21:0] half_length;
+  // The products are taken on x offset by 2^24, so the multipliers have no sign extension.
+  // The half sum enters the product's adder tree at bit 17, so each entry needs one carry
+  // chain. The difference multiplies the complement of the offset x (2^24 - 1 - x) and
+  // folds the rest of the negation into QQ_OFFSET.
+  logic [39:0] half_sum_aligned;
+  logic [39:0] pp_total;
+  logic [39:0] qq_total;
 
-  assign length_product = 40'({~vector_x[6][24], vector_x[6][23:0]}) * 40'(CG) + CG_OFFSET;
-  assign half_length = length_product[38:17];
+  assign half_sum_aligned = {1'b0, half_sum[6], 17'd0};
+  assign pp_total = 40'({~vector_x[6][24], vector_x[6][23:0]}) * 40'(CG) + CG_OFFSET + half_sum_aligned;
+  assign qq_total = 40'({vector_x[6][24], ~vector_x[6][23:0]}) * 40'(CG) + QQ_OFFSET + half_sum_aligned;
 
   // Stages 4 to 9: rotators, two single steps each
   for (genvar stage = 4; stage <= 9; stage++) begin : g_rotator_stage
@@ -384,8 +394,8 @@ module sne_rotation_engine (
       idle_diagonal[stage] <= idle_diagonal[stage - 1];
       idle_column[stage] <= idle_column[stage - 1];
     end
-    new_pp[7] <= half_sum[6] + half_length;
-    new_qq[7] <= half_sum[6] - half_length;
+    new_pp[7] <= pp_total[38:17];
+    new_qq[7] <= qq_total[38:17];
     new_pp[8] <= new_pp[7];
     new_qq[8] <= new_qq[7];
     new_pp[9] <= new_pp[8];

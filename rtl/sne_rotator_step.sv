@@ -1,5 +1,9 @@
 // Single rotator step
 
+// Keep the step as its own block
+// Synthesis maps a flat network against its slowest path and relaxes every other adder to
+// that depth, so each step is kept apart and mapped against its own carry chain.
+(* keep_hierarchy *)
 module sne_rotator_step #(
     parameter int SHIFT = 0
 ) (

@@ -1,5 +1,7 @@
 // Eigenvector selector
 
+// Keep the selector apart, so its adders are not relaxed to paths elsewhere in the chip
+(* keep_hierarchy *)
 module sne_selector (
     input  logic         clk,
     input  logic         rst_n,
