@@ -294,6 +294,38 @@ def conflicts():
     for valid in (0, 1, 2, 3, 1, 0, 2):
         one_frame(16)
         one_frame(valid)
+
+    # one bank with 14, 15 and 16 neighbors
+    # The one-lane decision finds the bank with a tree over the entries that
+    # miss it, so the misses are placed across every level of that tree. A miss
+    # is either a masked entry still pointing into the bank or a valid entry
+    # from the next bank.
+    def near_limit(bank, misses, kinds):
+        patch = single[bank]
+        slots = patch.slots[:]
+        rng.shuffle(slots)
+        mask = ALL
+        for index, kind in zip(misses, kinds):
+            if kind == "masked":
+                mask &= ~(1 << index)
+            else:
+                slots[index] = rng.choice(single[(bank + 1) % 8].slots)
+        stream.query(patch.query_point(), slots, mask)
+
+    lone = (0, 15, 7, 8, 3, 12)
+    pairs = [(start, start + step) for step, starts in ((8, (0, 7, 3)), (4, (0, 3, 11, 6)), (2, (1, 6, 13, 8)),
+                                                        (1, (0, 7, 14, 9, 4))) for start in starts]
+    count = 0
+    for index in lone:
+        for kind in ("masked", "elsewhere"):
+            near_limit(count % 8, (index,), (kind,))
+            count += 1
+    for pair in pairs:
+        for kinds in (("masked", "masked"), ("elsewhere", "elsewhere"), ("masked", "elsewhere")):
+            near_limit(count % 8, pair, kinds)
+            count += 1
+    near_limit(6, (), ())
+    near_limit(7, (), ())
     stream.mark(MARK_FULL_RATE_OFF)
     return stream
 
@@ -419,6 +451,30 @@ def edges():
     stream.query(patch.query_point(), interleaved, 0x5555)
     stream.query(patch.query_point(), slots, ALL, tag=0xFFF, reserved=0xF)
     stream.query(patch.query_point(), slots, 0, tag=0xABC, reserved=0x5)
+
+    # flip decided by bit 3 of the y reference
+    # The planes pass close to the reset origin and the x coordinate is solved
+    # so that moving the y reference by 8 changes the sign of the dot product.
+    for sign in (1, -1):
+        normal = (0.25 * sign, 0.95, 0.19 * sign)
+        center = (3000, -1189 * sign, 2000)
+        patch = Patch(rng, slots_two_per_bank(next(block)), center, normal=normal, spread=300)
+        stream.fill(patch)
+        points = [stream.window[slot] for slot in patch.slots]
+        unflipped, _ = model.unflipped_normal(center, points)
+        nx, ny, nz = unflipped
+        for wanted in (0, 1, 0, 1):
+            while True:
+                y = center[1] + rng.randint(-200, 200)
+                z = center[2] + rng.randint(-200, 200)
+                if (-y >> 3 & 1) != wanted:
+                    continue
+                x = round(-(ny * y + nz * z + rng.choice((-1, 1)) * 4 * abs(ny)) / nx)
+                reference = (-x, -y, -z)
+                moved = (-x, -y ^ 8, -z)
+                if model.flip(unflipped, reference) != model.flip(unflipped, moved):
+                    break
+            stream.query((x, y, z), patch.slots)
     return stream
 
 
