@@ -18,12 +18,12 @@ queue cyan, AXI slave olive. The kNN unit sits in the hatched notch.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| throughput | 12 cycles a normal with two lanes, 16 with one | 16 (LANES = 1); 12 on the two-lane build | bench `workload`, bca6d20; `tests/run_lanes2.sh`, bca6d20 |
-| latency | the same for every normal, at most 216 cycles | 170 on every normal (LANES = 1); 174 with two lanes | bench, bca6d20 |
-| function | bit-exact against the reference model | every normal of the twelve runs, all 64 bits | bench, bca6d20 |
+| throughput | 12 cycles a normal with two lanes, 16 with one | 16 (LANES = 1); 12 on the two-lane build | bench `workload`, 6aa3920; `tests/run_lanes2.sh`, 6aa3920 |
+| latency | the same for every normal, at most 216 cycles | 170 on every normal (LANES = 1); 174 with two lanes | bench, 6aa3920 |
+| function | bit-exact against the reference model | every normal of the twelve runs, all 64 bits | bench, 6aa3920 |
 | normal accuracy | stated in the specification | mean 0.046 degrees, largest 0.134 on planar neighborhoods | `model/accuracy.py`, e18f57a |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 | `signoff --only mutants`, bca6d20 |
-| coverage | 90% of lines and branches | 700 of 700 lines, 258 of 258 branches | `signoff --only coverage`, bca6d20 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants`, 6aa3920 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, 35a4458 |
 | core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -306.4 ps, TNS -405.8 ns after placement | r03, a6deb50 |
 | size | about 50,000 placed cells | 120,313 placed cells, 14,664 um2 | r03, a6deb50 |
 | utilization of the L | 53% at the first outline | 52.4% at sizing, 56.7% after placement | r03, a6deb50 |
@@ -56,7 +56,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     bash scripts/ci.sh
 
-It runs the reference model tests, `signoff run --only lock,design,bench,mutants`,
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the two-lane build of the testbench, the flow through placement, `signoff run
 --early` on the placed database, the floorplan check and the fault cases of the
 project's own check scripts. It ends with a line `ci: N passed, N failed`.
