@@ -11,4 +11,5 @@ run    commit      LANES    stage        WNS (ps)    TNS (ps)        hold  overf
 r01    e0d0bf4     2 and 1  synthesis                                                       19,583, 17,790    r01_first_synthesis.rst
 r02    0c116d2     2        placement    -313.6      -418,830                               16,711            r02_first_placement.rst
 r03    a6deb50     1        placement    -306.4      -405,775                               14,664            r03_one_lane_placement.rst
+r04    35a4458     1        placement    -119.7      -33,404                                15,919            r04_shorter_carries.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================

@@ -8,11 +8,11 @@ covariance, diagonalizes the 3x3 matrix with a fixed cyclic Jacobi engine
 number of cycles after the query. It is hardened flat in ASAP7 at 1.125 GHz as
 an L-shaped macro that wraps the kNN unit.
 
-![Placement of run r03: cell density by unit, banks in grey, the notch hatched](runs/r03_placement.png)
+![Placement of run r04: cell density by unit, banks in grey, the notch hatched](runs/r04_placement.png)
 
-The picture is the placement of run r03 (commit a6deb50): engine red, lanes
-and matrix former green, gather and intake purple, banks' logic blue, output
-queue cyan, AXI slave olive. The kNN unit sits in the hatched notch.
+The picture is the placement of run r04 (commit 35a4458): engine red,
+selector orange, output queue cyan, lanes and matrix former green, gather and
+intake purple, banks' logic blue, AXI slave olive. The kNN unit sits in the hatched notch.
 
 ## Targets and results
 
@@ -24,12 +24,12 @@ queue cyan, AXI slave olive. The kNN unit sits in the hatched notch.
 | normal accuracy | stated in the specification | mean 0.046 degrees, largest 0.134 on planar neighborhoods | `model/accuracy.py`, e18f57a |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants`, 6aa3920 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, 35a4458 |
-| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -306.4 ps, TNS -405.8 ns after placement | r03, a6deb50 |
-| size | about 50,000 placed cells | 120,313 placed cells, 14,664 um2 | r03, a6deb50 |
-| utilization of the L | 53% at the first outline | 52.4% at sizing, 56.7% after placement | r03, a6deb50 |
-| SLVT share | at most 25% | 12.3% | r03, a6deb50 |
-| engine stage use | every stage at least 75% of the period | 1,118 to 1,194 ps, over the period in every stage | r03, a6deb50 |
-| datapath register fanout | at most 24 sinks | 1,009 (`u_selector.table_seq`), 531 registers over 24 | r03, a6deb50 |
+| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -119.7 ps, TNS -33.4 ns after placement | r04, 35a4458 |
+| size | about 50,000 placed cells | 128,024 placed cells, 15,919 um2 | r04, 35a4458 |
+| utilization of the L | 53% at the first outline | 52.4% at sizing (r03), 60.2% after placement of the larger netlist | r04, 35a4458 |
+| SLVT share | at most 25% | 20.9% | r04, 35a4458 |
+| engine stage use | every stage at least 75% of the period | 911 to 1,009 ps, over the period in every stage | r04, 35a4458 |
+| datapath register fanout | at most 24 sinks | 1,009 (`u_selector/table_seq`), 700 registers over 24 | r04, 35a4458 |
 | routing, IR drop, DRC, LVS, hold | signals M2 to M7, power M8 and M9, 3% drop | not run | none |
 | sign-off | SIGNOFF PASS | not run whole | none |
 
@@ -42,9 +42,10 @@ the flow through placement on the designed L floorplan are in place, and CI
 holds the bench, mutants, coverage, the placed floorplan and the early
 sign-off run.
 
-Open, with figures in `signoff/pending`: the design misses 889 ps by about
-306 ps at SS after placement, because every rotation engine stage needs about
-1,150 to 1,190 ps; the netlist is 2.4 times the cell estimate; many datapath
+Open, with figures in `signoff/pending`: the design misses 889 ps by
+120 ps at SS after placement, because every rotation engine stage needs 911
+to 1,009 ps; the netlist is 2.6 times the cell estimate and has outgrown its
+outline; many datapath
 registers drive more than 24 sinks; the front end is not held at the notch
 corner; the clock tree, routing, GDS and the whole sign-off run are not done.
 LANES is 1, because the one-lane netlist is nearer the cell estimate (run
