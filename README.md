@@ -70,6 +70,8 @@ project's own check scripts. It ends with a line `ci: N passed, N failed`.
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench vectors from the reference model |
 | `bash tests/run_lanes2.sh` | the testbench on the two-lane build |
 | `bash tests/run_check_faults.sh` | shows each project check failing on its bad inputs |
+| `python3 tests/unit/engine/run_engine.py`, `python3 tests/unit/lanes/run_lanes.py`, `bash tests/unit/front/run.sh`, `python3 tests/unit/periph/run_periph.py` | unit testbenches of the engine and selector, the lanes and former, the front end, and the output queue, counters and registers |
+| `make map` | the placement map picture of `build/natrolite_sne/placed.odb` |
 
 `build/` should be a link to a folder with room for the flow (for example
 under `/var/cache`). Every database is rebuilt from the committed files.
