@@ -29,14 +29,26 @@ PLACE_FILES = flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl
 PLACE_VARIABLES = PLACE_DENSITY PLACE_REPAIR_TIMING SETUP_SLACK_MARGIN TNS_END_PERCENT \
   GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN CELL_PAD_IN_SITES_GLOBAL_PLACEMENT \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT CORNERS
+CTS_FILES = flow/cts_repair.tcl flow/parasitics.tcl constraints/natrolite_sne_func.sdc
+CTS_VARIABLES = SKIP_CTS_REPAIR_TIMING NATROLITE_SETUP_MOVES HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TNS_END_PERCENT \
+  CTS_BUF_LIST CTS_BUF_DISTANCE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_ARGS
+ROUTE_FILES = flow/parasitics.tcl
+ROUTE_VARIABLES = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR \
+  DETAILED_ROUTE_END_ITERATION GLOBAL_ROUTE_ARGS ROUTING_LAYER_ADJUSTMENT FILL_CELLS
+FINAL_FILES = flow/final_report.tcl
+FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place image map clean FORCE
+.PHONY: synth floorplan place ci-place cts route eco final signoff views image map clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
 ci-place: $(BUILD_DIR)/ci/placed.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/routed.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.gds
 image: $(BUILD_DIR)/placed.png
 map: $(BUILD_DIR)/placed_map.png
 
@@ -56,6 +68,9 @@ $(eval $(call record_inputs,synth,base,,SYNTH))
 $(eval $(call record_inputs,floorplan,base,,FLOORPLAN))
 $(eval $(call record_inputs,place,base,,PLACE))
 $(eval $(call record_inputs,ci-place,ci,PLACE_REPAIR_TIMING=0,PLACE))
+$(eval $(call record_inputs,cts,base,,CTS))
+$(eval $(call record_inputs,route,base,,ROUTE))
+$(eval $(call record_inputs,final,base,,FINAL))
 
 # Synthesize
 $(BUILD_DIR)/synth.odb: $(STAMP_DIR)/synth.inputs
@@ -77,6 +92,56 @@ $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/place.inputs
 	@echo "Placement of $(DESIGN)"
 	$(call ORFS,base,do-place)
 	cp $(call RESULTS,base)/3_place.odb $@
+
+# Clock trees, then setup and hold repair with the constraints read again
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMP_DIR)/cts.inputs
+	@echo "Clock trees of $(DESIGN)"
+	$(call ORFS,base,clean_cts)
+	$(call ORFS,base,do-cts)
+	cp $(call RESULTS,base)/4_cts.odb $@
+
+# Global and detailed routing and filler cells
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(STAMP_DIR)/route.inputs
+	@echo "Routing of $(DESIGN)"
+	$(call ORFS,base,clean_route)
+	$(call ORFS,base,do-route)
+	cp $(call RESULTS,base)/5_route.odb $@
+
+# ECO on the routed database
+# The routed database is kept as 5_route_pre_eco.odb, and the ECO writes the
+# flow's 5_route.odb, which the final stage reads.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/eco.tcl
+	@echo "ECO of $(DESIGN)"
+	$(call ORFS,base,vars)
+	cp $(BUILD_DIR)/routed.odb $(call RESULTS,base)/5_route_pre_eco.odb
+	bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/vars.sh && \
+	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log'
+	cp $(call RESULTS,base)/5_route.odb $@
+
+# Metal fill, final report and GDS
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
+	@echo "Final stage of $(DESIGN)"
+	$(call ORFS,base,do-finish)
+	$(call ORFS,base,do-gds)
+	cp $(call RESULTS,base)/6_final.gds $@
+
+# Hand-off views: GDS, abstract LEF, a Liberty view for each corner, netlist,
+# SPEF and SDC. Each Liberty view is written in a session of its own, because
+# with both corners loaded the fast view takes the slow clock-to-output times.
+views: $(BUILD_DIR)/final.gds
+	$(call ORFS,base,CORNERS=slow do-generate_abstract)
+	$(call ORFS,base,CORNERS=fast do-generate_abstract)
+	mkdir -p $(BUILD_DIR)/views
+	cp $(addprefix $(call RESULTS,base)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
+	  $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib) $(BUILD_DIR)/views/
+
+# Judge the final layout in both modes, record the figures and run the
+# project's own checks. Both parts run whatever the verdict of the first.
+signoff: $(BUILD_DIR)/final.gds
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN).toml --record -j $(NUM_CORES) 2>&1 | tee build/signoff/$(DESIGN).log; \
+	  bash scripts/own_checks.sh; \
+	  tail -n 1 build/signoff/$(DESIGN).log
 
 # Place for CI without timing repair, from the floorplan of the main build
 $(BUILD_DIR)/ci/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/ci-place.inputs

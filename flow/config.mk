@@ -56,3 +56,24 @@ export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_REPAIR_TIMING ?= 1
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 10
+
+# Clock tree
+# The flow's own repair after the tree is skipped: the constraints are read
+# again with the tree built, and repair follows in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export NATROLITE_SDC = $(PROJECT_DIR)/constraints/natrolite_sne_func.sdc
+export HOLD_SLACK_MARGIN = 10
+export NATROLITE_SETUP_MOVES ?= 600
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+# Timing repair at global route is left to the ECO stage on the routed
+# database, because with the engine still short of the period it runs for hours.
+export SKIP_INCREMENTAL_REPAIR ?= 1
+export DETAILED_ROUTE_END_ITERATION ?= 30
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# GDS
+# fakeram_256x64 has an abstract only, so its cell stays empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram_256x64

@@ -66,6 +66,15 @@ done
 expect FAIL floorplan_missing openroad -python -no_splash -exit scripts/check_floorplan.py "$out/missing.odb" --config $cases/floorplan_config.mk
 expect FAIL floorplan_no_settings openroad -python -no_splash -exit scripts/check_floorplan.py "$out/floorplan_good.odb" --config "$out/missing.mk"
 
+# Clock tree, on the CI placement, which has no tree yet
+if [ -f build/natrolite_sne/ci/placed.odb ]; then
+    CLOCK_TREE_DB=build/natrolite_sne/ci/placed.odb expect FAIL clock_tree_none openroad -no_splash -threads 1 -exit scripts/report_clock_tree.tcl
+else
+    echo "WRONG clock_tree_none: build/natrolite_sne/ci/placed.odb is missing, run make ci-place first"
+    failed=$((failed + 1))
+fi
+CLOCK_TREE_DB=$out/missing.odb expect FAIL clock_tree_missing openroad -no_splash -threads 1 -exit scripts/report_clock_tree.tcl
+
 echo "check faults: $passed as expected, $failed not"
 if [ "$failed" -ne 0 ]; then
     echo "FAIL run_check_faults"

@@ -1,0 +1,108 @@
+# Timing repair after the clock tree
+
+# Hang the bank clock gates on the register tree
+# The tree builder puts clock gates on a tree of their own, which reached the
+# banks about 200 ps before the registers. Each gate is moved to the nearest
+# leaf buffer of the register tree, so the bank clock follows the registers by
+# the delay of its gate.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && [string match *core_clk* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 940 "No leaf buffers of the core_clk register tree found."
+}
+foreach bank [$block getInsts] {
+  if {[[$bank getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set gate "NULL"
+  foreach iterm [[[$bank findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 941 "[$bank getName] is not clocked by a clock gate."
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+  set leaf_net [[$nearest findITerm Y] getNet]
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+  puts "[$gate getName] moved to [$leaf_net getName], [expr {$best_distance / 1000.0}] um away"
+}
+
+# Remove the emptied gate tree
+# Its buffers now drive nothing but each other.
+set removed 1
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      puts "Removing [$inst getName]"
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+}
+
+# Read the constraints again with the tree built
+# The port budgets count from the mean clock arrival at the registers, which the
+# SDC measures only once the tree exists and the clocks are propagated.
+set ::clock_tree_built 1
+source $::env(NATROLITE_SDC)
+
+# Leave the scan enable free
+# Functional mode holds scan_en at 0, which hides the shift paths from hold
+# repair. Sign-off times shift mode on its own, so the flow repairs both. The
+# enable was a constant until now, so its net gets its buffer tree here.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# Skip setup from the scan enable in the flow
+# The enable only changes in shift mode, whose 5 ns clock sign-off times, and
+# at 889 ps its tree of ten thousand loads only draws setup repair away from
+# the functional paths. Hold from it is still repaired.
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Report the tree before repair
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners, then legalize
+# Setup repair gets a bounded number of moves. With the engine stages still
+# longer than the period it otherwise runs for hours on the same endpoints,
+# and those paths are the RTL's to fix.
+repair_timing_helper -setup -max_iterations $::env(NATROLITE_SETUP_MOVES) -skip_last_gasp
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -1,0 +1,82 @@
+# ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_pre_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract and time the routed design
+proc extract_and_report {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_eco_$name.spef
+  write_spef $spef
+  foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $spef
+  }
+  puts "ECO timing $name"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+define_process_corner -ext_model_index 0 X
+extract_and_report before
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+if {$setup_slack >= 0 && $hold_slack >= $margin} {
+  puts "ECO: no violations, the routed database is kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
+# Record the placement before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair hold first, then setup without buffer removal
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffer_removal -skip_last_gasp -verbose
+detailed_placement
+check_placement -verbose
+
+# Strip the wires of every net on a new, moved or resized cell
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set stripped 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr stripped
+  }
+}
+puts "ECO: [dict size $touched] nets touched, $stripped wires removed"
+
+# Route the changed nets and fill again
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_and_report after
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
