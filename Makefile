@@ -16,8 +16,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 RESULTS = $(BUILD_DIR)/results/asap7/$(DESIGN)/$(1)
 
 # Inputs of each stage
-SYNTH_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc)
-SYNTH_VARIABLES = VERILOG_FILES SDC_FILE VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND CORNER \
+SYNTH_FILES = $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) flow/synth.tcl flow/abc_map.script
+SYNTH_VARIABLES = VERILOG_FILES SDC_FILE VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND CORNER SYNTH_SCRIPT \
   ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS DONT_USE_CELLS \
   LIB_FILES ADDITIONAL_LEFS
 FLOORPLAN_FILES = flow/outline.py flow/layout.tcl flow/pins.tcl flow/floorplan.tcl \

@@ -39,8 +39,8 @@ module sne_rotation_engine (
   // Vectoring
   logic [6:0][24:0]  vector_x;
   logic [5:0][24:0]  vector_y;
-  logic [6:1][24:0]  vector_x_next;
-  logic [5:1][24:0]  vector_y_next;
+  logic [6:1][24:0]  vector_x_inverted;
+  logic [5:1][24:0]  vector_y_inverted;
   logic [5:1]        middle_negative;
   logic [4:0][3:0]   vector_sign;
   logic [1:0]        last_sign;
@@ -49,9 +49,9 @@ module sne_rotation_engine (
   // Rotators and carried values
   logic [9:0][3:0][23:0] rotator_u;
   logic [9:0][3:0][23:0] rotator_w;
-  logic [9:4][3:0][23:0] rotator_u_next;
-  logic [9:4][3:0][23:0] rotator_w_next;
-  logic [8:3][15:0][1:0] turn;
+  logic [9:4][3:0][23:0] rotator_u_inverted;
+  logic [9:4][3:0][23:0] rotator_w_inverted;
+  logic [8:3][15:0][2:0] turn;
   logic [6:0][21:0]      half_sum;
   logic [9:0][21:0]      idle_diagonal;
   logic [9:0][2:0][23:0] idle_column;
@@ -127,39 +127,26 @@ module sne_rotation_engine (
 
   // Stages 1 to 5: two doubled steps each
   for (genvar stage = 1; stage <= 5; stage++) begin : g_vector_stage
-    logic [24:0] x_middle;
-    logic [24:0] y_middle;
-
-    sne_vector_step #(.SHIFT(2 * stage - 1)) u_first (
-        .x         (vector_x[stage - 1]),
-        .y         (vector_y[stage - 1]),
-        .negative_x(vector_sign[stage - 1][1:0]),
-        .negative_y(vector_sign[stage - 1][3:2]),
-        .x_next    (x_middle),
-        .y_next    (y_middle)
+    sne_vector_step #(.SHIFT(2 * stage - 1)) u_steps (
+        .x              (~vector_x[stage - 1]),
+        .y              (~vector_y[stage - 1]),
+        .negative_x     (vector_sign[stage - 1][1:0]),
+        .negative_y     (vector_sign[stage - 1][3:2]),
+        .middle_negative(middle_negative[stage]),
+        .x_next_inverted(vector_x_inverted[stage]),
+        .y_next_inverted(vector_y_inverted[stage])
     );
-
-    sne_vector_step #(.SHIFT(2 * stage)) u_second (
-        .x         (x_middle),
-        .y         (y_middle),
-        .negative_x({2{y_middle[24]}}),
-        .negative_y({2{y_middle[24]}}),
-        .x_next    (vector_x_next[stage]),
-        .y_next    (vector_y_next[stage])
-    );
-
-    assign middle_negative[stage] = y_middle[24];
 
     if (stage < 5) begin : g_sign
       sne_fanout_copies #(.WIDTH(1), .COPIES(4)) u_sign (
           .clk(clk),
-          .d  ({4{vector_y_next[stage][24]}}),
+          .d  ({4{~vector_y_inverted[stage][24]}}),
           .q  (vector_sign[stage])
       );
     end else begin : g_last_sign
       sne_fanout_copies #(.WIDTH(1), .COPIES(2)) u_sign (
           .clk(clk),
-          .d  ({2{vector_y_next[stage][24]}}),
+          .d  ({2{~vector_y_inverted[stage][24]}}),
           .q  (last_sign)
       );
     end
@@ -167,15 +154,28 @@ module sne_rotation_engine (
 
   // Stage 6: last doubled step, x only
   logic [24:0] unused_y;
+  logic        unused_sign;
 
-  sne_vector_step #(.SHIFT(11)) u_last_step (
-      .x         (vector_x[5]),
-      .y         (vector_y[5]),
-      .negative_x(last_sign),
-      .negative_y(last_sign),
-      .x_next    (vector_x_next[6]),
-      .y_next    (unused_y)
+  sne_vector_step #(.SHIFT(11), .PAIRED(1'b0)) u_last_step (
+      .x              (~vector_x[5]),
+      .y              (~vector_y[5]),
+      .negative_x     (last_sign),
+      .negative_y     (last_sign),
+      .middle_negative(unused_sign),
+      .x_next_inverted(vector_x_inverted[6]),
+      .y_next_inverted(unused_y)
   );
+
+  // Multiply by the gain constants in signed digits
+  // The digit forms have seven terms where the binary forms have ten, which takes one
+  // carry-save level out of stages 7 and 10.
+  function automatic logic [39:0] times_cg(input logic [39:0] value);
+    return (value << 15) - (value << 13) - (value << 9) + (value << 7) - (value << 5) + (value << 3) - value;
+  endfunction
+
+  function automatic logic [39:0] times_cik(input logic [39:0] value);
+    return (value << 15) + (value << 13) - (value << 10) - (value << 7) - (value << 4) + (value << 2) + value;
+  endfunction
 
   // Stage 7: new diagonal entries
   // The products are taken on x offset by 2^24, so the multipliers have no sign extension.
@@ -187,40 +187,33 @@ module sne_rotation_engine (
   logic [39:0] qq_total;
 
   assign half_sum_aligned = {1'b0, half_sum[6], 17'd0};
-  assign pp_total = 40'({~vector_x[6][24], vector_x[6][23:0]}) * 40'(CG) + CG_OFFSET + half_sum_aligned;
-  assign qq_total = 40'({vector_x[6][24], ~vector_x[6][23:0]}) * 40'(CG) + QQ_OFFSET + half_sum_aligned;
+  assign pp_total = times_cg(40'({vector_x[6][24], ~vector_x[6][23:0]})) + CG_OFFSET + half_sum_aligned;
+  assign qq_total = times_cg(40'({~vector_x[6][24], vector_x[6][23:0]})) + QQ_OFFSET + half_sum_aligned;
 
-  // Stages 4 to 9: rotators, two single steps each
+  // Stages 4 to 9: rotators, one double step each
   for (genvar stage = 4; stage <= 9; stage++) begin : g_rotator_stage
     for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-      logic [23:0] u_middle;
-      logic [23:0] w_middle;
-
-      sne_rotator_step #(.SHIFT(2 * (stage - 4))) u_first (
-          .u         (rotator_u[stage - 1][pair]),
-          .w         (rotator_w[stage - 1][pair]),
-          .negative_u({turn[stage - 1][4 * pair + 1][0], turn[stage - 1][4 * pair][0]}),
-          .negative_w({turn[stage - 1][4 * pair + 3][0], turn[stage - 1][4 * pair + 2][0]}),
-          .u_next    (u_middle),
-          .w_next    (w_middle)
-      );
-
-      sne_rotator_step #(.SHIFT(2 * (stage - 4) + 1)) u_second (
-          .u         (u_middle),
-          .w         (w_middle),
-          .negative_u({turn[stage - 1][4 * pair + 1][1], turn[stage - 1][4 * pair][1]}),
-          .negative_w({turn[stage - 1][4 * pair + 3][1], turn[stage - 1][4 * pair + 2][1]}),
-          .u_next    (rotator_u_next[stage][pair]),
-          .w_next    (rotator_w_next[stage][pair])
+      sne_rotator_step #(.SHIFT(2 * (stage - 4))) u_steps (
+          .u     (~rotator_u[stage - 1][pair]),
+          .w     (~rotator_w[stage - 1][pair]),
+          .turn  (turn[stage - 1][4 * pair +: 4]),
+          .u_next_inverted(rotator_u_inverted[stage][pair]),
+          .w_next_inverted(rotator_w_inverted[stage][pair])
       );
     end
   end
 
   // Copy direction bits for the rotators
+  // Each copy carries the exclusive OR of the two bits as well, which both sums of a double
+  // step use as one term's sign.
   for (genvar stage = 3; stage <= 8; stage++) begin : g_turn
-    sne_fanout_copies #(.WIDTH(2), .COPIES(16)) u_turn (
+    logic [1:0] pair_bits;
+
+    assign pair_bits = direction[stage - 1][2 * (stage - 3) +: 2];
+
+    sne_fanout_copies #(.WIDTH(3), .COPIES(16)) u_turn (
         .clk(clk),
-        .d  ({16{direction[stage - 1][2 * (stage - 3) +: 2]}}),
+        .d  ({16{pair_bits[0] ^ pair_bits[1], pair_bits}}),
         .q  (turn[stage])
     );
   end
@@ -250,13 +243,13 @@ module sne_rotation_engine (
   logic [2:0][39:0] idle_product;
   logic [2:0][23:0] idle_new;
 
-  assign pr_product = 40'({~rotator_u[9][0][23], rotator_u[9][0][22:0]}) * 40'(CIK) + CIK_OFFSET;
-  assign qr_product = 40'({~rotator_w[9][0][23], rotator_w[9][0][22:0]}) * 40'(CIK) + CIK_OFFSET;
+  assign pr_product = times_cik(40'({rotator_u[9][0][23], ~rotator_u[9][0][22:0]})) + CIK_OFFSET;
+  assign qr_product = times_cik(40'({rotator_w[9][0][23], ~rotator_w[9][0][22:0]})) + CIK_OFFSET;
   assign a_pr_new = pr_product[37:16];
   assign a_qr_new = qr_product[37:16];
 
   for (genvar row = 0; row < 3; row++) begin : g_idle
-    assign idle_product[row] = 40'({~idle_column[9][row][23], idle_column[9][row][22:0]}) * 40'(CK) + CK_OFFSET;
+    assign idle_product[row] = 40'({idle_column[9][row][23], ~idle_column[9][row][22:0]}) * 40'(CK) + CK_OFFSET;
     assign idle_new[row] = idle_product[row][39:16];
   end
 
@@ -269,9 +262,9 @@ module sne_rotation_engine (
     localparam int V_LOW = 12 * half;
 
     always_comb begin
-      matrix_next[0][A_LOW +: 11] = pair_code[half] == 2'd0 ? new_pp[9][A_LOW +: 11] : idle_diagonal[9][A_LOW +: 11];
+      matrix_next[0][A_LOW +: 11] = pair_code[half] == 2'd0 ? new_pp[9][A_LOW +: 11] : ~idle_diagonal[9][A_LOW +: 11];
       unique case (pair_code[2 + half])
-        2'd0:    matrix_next[1][A_LOW +: 11] = idle_diagonal[9][A_LOW +: 11];
+        2'd0:    matrix_next[1][A_LOW +: 11] = ~idle_diagonal[9][A_LOW +: 11];
         2'd1:    matrix_next[1][A_LOW +: 11] = new_qq[9][A_LOW +: 11];
         default: matrix_next[1][A_LOW +: 11] = new_pp[9][A_LOW +: 11];
       endcase
@@ -286,14 +279,14 @@ module sne_rotation_engine (
 
       for (int row = 0; row < 3; row++) begin
         vectors_next[row][0][V_LOW +: 12] = pair_code[2 * (6 + 3 * row) + half] == 2'd0 ?
-            rotator_u[9][row + 1][V_LOW +: 12] : idle_new[row][V_LOW +: 12];
+            ~rotator_u[9][row + 1][V_LOW +: 12] : idle_new[row][V_LOW +: 12];
         unique case (pair_code[2 * (7 + 3 * row) + half])
           2'd0:    vectors_next[row][1][V_LOW +: 12] = idle_new[row][V_LOW +: 12];
-          2'd1:    vectors_next[row][1][V_LOW +: 12] = rotator_w[9][row + 1][V_LOW +: 12];
-          default: vectors_next[row][1][V_LOW +: 12] = rotator_u[9][row + 1][V_LOW +: 12];
+          2'd1:    vectors_next[row][1][V_LOW +: 12] = ~rotator_w[9][row + 1][V_LOW +: 12];
+          default: vectors_next[row][1][V_LOW +: 12] = ~rotator_u[9][row + 1][V_LOW +: 12];
         endcase
         vectors_next[row][2][V_LOW +: 12] = pair_code[2 * (8 + 3 * row) + half] == 2'd1 ?
-            rotator_u[9][row + 1][V_LOW +: 12] : rotator_w[9][row + 1][V_LOW +: 12];
+            ~rotator_u[9][row + 1][V_LOW +: 12] : ~rotator_w[9][row + 1][V_LOW +: 12];
       end
     end
   end
@@ -339,14 +332,18 @@ module sne_rotation_engine (
   end
 
   // Load the vectoring registers
+  // Every vectoring register holds the complement. The kit's flops have an inverting output
+  // only, so synthesis puts an inverter per bit after a register that feeds a plain copy or
+  // another block. Holding the complement, with the steps handing over inverted sums, saves
+  // those inverters.
   always_ff @(posedge clk) begin
-    vector_x[0] <= x_start;
-    vector_y[0] <= y_start;
+    vector_x[0] <= ~x_start;
+    vector_y[0] <= ~y_start;
     for (int stage = 1; stage <= 5; stage++) begin
-      vector_x[stage] <= vector_x_next[stage];
-      vector_y[stage] <= vector_y_next[stage];
+      vector_x[stage] <= vector_x_inverted[stage];
+      vector_y[stage] <= vector_y_inverted[stage];
     end
-    vector_x[6] <= vector_x_next[6];
+    vector_x[6] <= vector_x_inverted[6];
   end
 
   // Collect direction bits
@@ -354,15 +351,16 @@ module sne_rotation_engine (
     direction[0] <= {11'd0, pq_negative};
     for (int stage = 1; stage <= 5; stage++) begin
       direction[stage] <= direction[stage - 1];
-      direction[stage][2 * stage - 1] <= vector_y[stage - 1][24];
+      direction[stage][2 * stage - 1] <= ~vector_y[stage - 1][24];
       direction[stage][2 * stage] <= middle_negative[stage];
     end
     direction[6] <= direction[5];
-    direction[6][11] <= vector_y[5][24];
+    direction[6][11] <= ~vector_y[5][24];
     direction[7] <= direction[6];
   end
 
   // Load the rotator registers
+  // Stages 1, 3 and 4 to 9 hold the complement, for the reason given at the vectoring registers.
   always_ff @(posedge clk) begin
     rotator_u[0][0] <= {{2{start_matrix[4][21]}}, start_matrix[4]};
     rotator_w[0][0] <= {{2{start_matrix[5][21]}}, start_matrix[5]};
@@ -370,17 +368,21 @@ module sne_rotation_engine (
       rotator_u[0][row + 1] <= start_vectors[row][0];
       rotator_w[0][row + 1] <= start_vectors[row][1];
     end
-    for (int stage = 1; stage <= 3; stage++) begin
-      rotator_u[stage] <= rotator_u[stage - 1];
-      rotator_w[stage] <= rotator_w[stage - 1];
-    end
+    rotator_u[1] <= ~rotator_u[0];
+    rotator_w[1] <= ~rotator_w[0];
+    rotator_u[2] <= ~rotator_u[1];
+    rotator_w[2] <= ~rotator_w[1];
+    rotator_u[3] <= ~rotator_u[2];
+    rotator_w[3] <= ~rotator_w[2];
     for (int stage = 4; stage <= 9; stage++) begin
-      rotator_u[stage] <= rotator_u_next[stage];
-      rotator_w[stage] <= rotator_w_next[stage];
+      rotator_u[stage] <= rotator_u_inverted[stage];
+      rotator_w[stage] <= rotator_w_inverted[stage];
     end
   end
 
   // Carry the diagonal terms and the idle column
+  // Odd stages hold the complement, for the same reason, so the idle terms leave stage 9
+  // inverted.
   always_ff @(posedge clk) begin
     half_sum[0] <= diagonal_sum[22:1];
     idle_diagonal[0] <= start_matrix[2];
@@ -388,18 +390,18 @@ module sne_rotation_engine (
       idle_column[0][row] <= start_vectors[row][2];
     end
     for (int stage = 1; stage <= 6; stage++) begin
-      half_sum[stage] <= half_sum[stage - 1];
+      half_sum[stage] <= ~half_sum[stage - 1];
     end
     for (int stage = 1; stage <= 9; stage++) begin
-      idle_diagonal[stage] <= idle_diagonal[stage - 1];
-      idle_column[stage] <= idle_column[stage - 1];
+      idle_diagonal[stage] <= ~idle_diagonal[stage - 1];
+      idle_column[stage] <= ~idle_column[stage - 1];
     end
     new_pp[7] <= pp_total[38:17];
     new_qq[7] <= qq_total[38:17];
-    new_pp[8] <= new_pp[7];
-    new_qq[8] <= new_qq[7];
-    new_pp[9] <= new_pp[8];
-    new_qq[9] <= new_qq[8];
+    new_pp[8] <= ~new_pp[7];
+    new_qq[8] <= ~new_qq[7];
+    new_pp[9] <= ~new_pp[8];
+    new_qq[9] <= ~new_qq[8];
   end
 
   // Load the ring return

@@ -1,56 +1,96 @@
-// Doubled vectoring step
+// Doubled vectoring steps
 
-// Keep the step as its own block
+// Keep the steps as their own block
 // Synthesis maps a flat network against its slowest path and relaxes every other adder to
-// that depth, so each step is kept apart and mapped against its own carry chain.
+// that depth, so each stage is kept apart and mapped against its own carry chains.
 (* keep_hierarchy *)
 module sne_vector_step #(
-    parameter int SHIFT = 1
+    parameter int SHIFT = 1,
+    parameter bit PAIRED = 1
 ) (
     input  logic [24:0] x,
     input  logic [24:0] y,
     input  logic [1:0]  negative_x,
     input  logic [1:0]  negative_y,
-    output logic [24:0] x_next,
-    output logic [24:0] y_next
+    output logic        middle_negative,
+    output logic [24:0] x_next_inverted,
+    output logic [24:0] y_next_inverted
 );
 
-  localparam int NARROW = 25 - 2 * SHIFT;
-  localparam int WIDE = 26 - SHIFT;
-  localparam logic [24:0] NARROW_MASK = 25'(2 ** NARROW - 1);
-  localparam logic [24:0] OFFSET = 25'(1 - 2 ** 24 - 2 ** (NARROW - 1) - 2 ** (WIDE - 1));
-
-  logic [24:0] x_biased;
-  logic [24:0] y_biased;
-  logic [24:0] x_scaled;
-  logic [24:0] y_scaled;
-  logic [24:0] x_cross;
-  logic [24:0] y_cross;
-
-  // Offset both inputs by 2^24
-  // The shifted terms are then unsigned and their sign extensions fold into OFFSET, so the
-  // sign bits of x and y drive a few gates instead of every upper adder bit.
-  assign x_biased = {~x[24], x[23:0]};
-  assign y_biased = {~y[24], y[23:0]};
-
-  // Subtract the 2^-2i terms
-  assign x_scaled = (x_biased >> (2 * SHIFT)) ^ NARROW_MASK;
-  assign y_scaled = (y_biased >> (2 * SHIFT)) ^ NARROW_MASK;
-
-  // Negate the cross terms by direction
-  for (genvar bit_index = 0; bit_index < 25; bit_index++) begin : g_cross
-    localparam int COPY = bit_index < 12 ? 0 : 1;
-    if (bit_index < WIDE) begin : g_used
-      assign x_cross[bit_index] = y_biased[bit_index + SHIFT - 1] ^ negative_x[COPY];
-      assign y_cross[bit_index] = x_biased[bit_index + SHIFT - 1] ^ ~negative_y[COPY];
-    end else begin : g_unused
-      assign x_cross[bit_index] = 1'b0;
-      assign y_cross[bit_index] = 1'b0;
+  // Add two words with a Kogge-Stone carry tree
+  function automatic logic [24:0] prefix_sum(input logic [24:0] a, input logic [24:0] b, input logic carry_in);
+    logic [24:0] generate_bits;
+    logic [24:0] propagate_bits;
+    logic [24:0] half_sum;
+    generate_bits = a & b;
+    propagate_bits = a ^ b;
+    half_sum = propagate_bits;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 25; distance = distance * 2) begin
+      for (int position = 24; position >= distance; position--) begin
+        generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position - distance];
+      end
     end
-  end
+    return half_sum ^ {generate_bits[23:0], carry_in};
+  endfunction
 
-  // Add three terms
-  assign x_next = x_biased + x_scaled + x_cross + {24'b0, negative_x[1]} + OFFSET;
-  assign y_next = y_biased + y_scaled + y_cross + {24'b0, ~negative_y[1]} + OFFSET;
+  // Add three words and two bits of weight one
+  function automatic logic [24:0] three_sum(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c,
+                                            input logic [1:0] ones);
+    logic [24:0] save;
+    logic [24:0] carry;
+    save = a ^ b ^ c;
+    carry = {(a[23:0] & b[23:0]) | (a[23:0] & c[23:0]) | (b[23:0] & c[23:0]), ones[0]};
+    return prefix_sum(save, carry, ones[1]);
+  endfunction
+
+  // Take the first step in the known direction
+  // A subtracted term is its complement plus one.
+  logic [24:0] first_x;
+  logic [24:0] first_y;
+  logic [24:0] x_middle;
+  logic [24:0] y_middle;
+
+  assign first_x = {{13{negative_x[1]}}, {12{negative_x[0]}}};
+  assign first_y = {{13{negative_y[1]}}, {12{negative_y[0]}}};
+  assign x_middle = three_sum(x, ~25'($signed(x) >>> (2 * SHIFT)), 25'($signed(y) >>> (SHIFT - 1)) ^ first_x,
+                              {1'b1, negative_x[0]});
+  assign y_middle = three_sum(y, ~25'($signed(y) >>> (2 * SHIFT)), 25'($signed(x) >>> (SHIFT - 1)) ^ ~first_y,
+                              {1'b1, ~negative_y[0]});
+  assign middle_negative = y_middle[24];
+
+  if (PAIRED) begin : g_second
+    localparam int NEXT = SHIFT + 1;
+
+    // Take the second step both ways
+    // The sign of y_middle settles with the last bits of its sum. Both directions are summed
+    // meanwhile, and the sign only drives the final select.
+    logic [24:0] x_scaled;
+    logic [24:0] y_scaled;
+    logic [24:0] x_cross;
+    logic [24:0] y_cross;
+    logic [24:0] x_up;
+    logic [24:0] x_down;
+    logic [24:0] y_up;
+    logic [24:0] y_down;
+
+    assign x_scaled = ~25'($signed(x_middle) >>> (2 * NEXT));
+    assign y_scaled = ~25'($signed(y_middle) >>> (2 * NEXT));
+    assign x_cross = 25'($signed(y_middle) >>> (NEXT - 1));
+    assign y_cross = 25'($signed(x_middle) >>> (NEXT - 1));
+    assign x_up = three_sum(x_middle, x_scaled, x_cross, 2'b01);
+    assign x_down = three_sum(x_middle, x_scaled, ~x_cross, 2'b11);
+    assign y_up = three_sum(y_middle, y_scaled, ~y_cross, 2'b11);
+    assign y_down = three_sum(y_middle, y_scaled, y_cross, 2'b01);
+
+    // Select by the sign of y_middle
+    // The results leave inverted for the engine's registers, which hold the complement.
+    assign x_next_inverted = ~(middle_negative ? x_down : x_up);
+    assign y_next_inverted = ~(middle_negative ? y_down : y_up);
+  end else begin : g_single
+    assign x_next_inverted = ~x_middle;
+    assign y_next_inverted = ~y_middle;
+  end
 
 endmodule
