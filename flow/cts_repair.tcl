@@ -73,6 +73,57 @@ while {$removed > 0} {
 set ::clock_tree_built 1
 source $::env(NATROLITE_SDC)
 
+# Balance cfg_clk against core_clk
+# The two clocks are timed together, but the builder gives the small cfg_clk
+# tree about 220 ps less insertion delay than the core_clk register tree.
+# Buffers go in front of the cfg_clk root until the mean arrivals at the
+# registers agree within half a buffer at the slow corner. One buffer is
+# measured first, most of the rest go in at once, and the last one at a time,
+# since each buffer in the chain adds a little more than the first.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set cfg_root [lindex [get_cells -of_objects [get_pins -of_objects [get_nets cfg_clk] -filter "direction == input"]] 0]
+lassign [[odb::dbBlock_findInst $block [get_full_name $cfg_root]] getLocation] root_x root_y
+set ::balance_count 0
+
+proc clock_gap {} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival cfg_clk slow]}]
+  puts [format "cfg_clk balance after %d buffers: core_clk mean minus cfg_clk mean %.1f ps" $::balance_count $gap]
+  return $gap
+}
+
+proc add_balance_buffers {count root location} {
+  for {set index 0} {$index < $count} {incr index} {
+    set root_net [get_nets -of_objects [get_pins [get_full_name $root]/A]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $root_net -location $location \
+      -buffer_name cfg_clk_balance_$::balance_count -net_name cfg_clk_balance_net_$::balance_count
+    incr ::balance_count
+  }
+  estimate_parasitics -placement
+}
+
+set location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]]
+set gap [clock_gap]
+if {$gap > 12.0} {
+  add_balance_buffers 1 $cfg_root $location
+  set remaining [clock_gap]
+  set step [expr {$gap - $remaining}]
+  if {$step < 5.0} {
+    utl::error FLW 942 "A balance buffer added only $step ps to cfg_clk."
+  }
+  add_balance_buffers [expr {max(0, int(0.8 * $remaining / $step))}] $cfg_root $location
+  set remaining [clock_gap]
+  for {set extra 0} {$extra < 6 && $remaining > $step / 2} {incr extra} {
+    add_balance_buffers 1 $cfg_root $location
+    set remaining [clock_gap]
+  }
+}
+foreach corner {slow fast} {
+  puts [format "cfg_clk mean arrival %.1f ps, core_clk %.1f ps at %s" \
+    [mean_clock_arrival cfg_clk $corner] [mean_clock_arrival core_clk $corner] $corner]
+}
+global_connect
+
 # Leave the scan enable free
 # Functional mode holds scan_en at 0, which hides the shift paths from hold
 # repair. Sign-off times shift mode on its own, so the flow repairs both. The
