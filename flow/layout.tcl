@@ -23,6 +23,27 @@ set ::lower_row_y0 $::core_y0
 set ::upper_row_x0 [expr {$::notch_x0 - $::notch_gap - $::bank_row_width}]
 set ::upper_row_y0 [expr {$::core_y1 - $::bank_height}]
 
+# Supply straps on M9
+# Each strap column carries a via stack down to the M2 rails in every row, so no
+# vertical signal track passes through it. pdngen centres the first strap on
+# the offset from the core edge.
+set ::strap_width 1.6
+set ::strap_spacing 2.0
+set ::strap_pitch 10.8
+set ::strap_offset 2.0
+
+# List the x ranges of the strap columns, widened by a margin
+proc strap_columns {margin} {
+  set columns {}
+  set first [expr {$::core_x0 + $::strap_offset - $::strap_width / 2}]
+  for {set left $first} {$left < $::core_x1} {set left [expr {$left + $::strap_pitch}]} {
+    foreach start [list $left [expr {$left + $::strap_width + $::strap_spacing}]] {
+      lappend columns [list [expr {$start - $margin}] [expr {$start + $::strap_width + $margin}]]
+    }
+  }
+  return $columns
+}
+
 proc to_dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -41,14 +41,49 @@ set bottom_pins [concat \
   cfg_clk core_rst_n core_clk]
 
 # Spread a list of pins evenly along a line, alternating two layers
+# Pins on a horizontal edge use vertical layers, so they are spread over the
+# stretches between the strap columns only.
 proc place_edge {pins layers side start end fixed} {
   set count [llength $pins]
-  set step [expr {($end - $start) / ($count - 1)}]
+  set free [list [list $start $end]]
+  if {$side eq "bottom" || $side eq "top"} {
+    foreach column [strap_columns 0.4] {
+      lassign $column low high
+      set kept {}
+      foreach stretch $free {
+        lassign $stretch from to
+        if {$high <= $from || $low >= $to} {
+          lappend kept $stretch
+          continue
+        }
+        if {$low > $from} {
+          lappend kept [list $from $low]
+        }
+        if {$high < $to} {
+          lappend kept [list $high $to]
+        }
+      }
+      set free $kept
+    }
+  }
+  set total 0.0
+  foreach stretch $free {
+    set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}]
+  }
+  set step [expr {$total / ($count - 1)}]
   set length 0.288
   set index 0
   foreach pin $pins {
     set layer [lindex $layers [expr {$index % 2}]]
-    set along [expr {$start + $index * $step}]
+    set distance [expr {min($index * $step, $total)}]
+    foreach stretch $free {
+      lassign $stretch from to
+      if {$distance <= $to - $from} {
+        set along [expr {$from + $distance}]
+        break
+      }
+      set distance [expr {$distance - ($to - $from)}]
+    }
     switch $side {
       left   { set location [list [expr {$fixed + $length / 2}] $along] }
       right  { set location [list [expr {$fixed - $length / 2}] $along] }
