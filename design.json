@@ -7,6 +7,8 @@
     "rtl/sne_gather.sv",
     "rtl/sne_write_buffer.sv",
     "rtl/sne_point_banks.sv",
+    "rtl/sne_partial_products.sv",
+    "rtl/sne_operand_gate.sv",
     "rtl/sne_cov_lane.sv",
     "rtl/sne_matrix_former.sv",
     "rtl/sne_holding_buffer.sv",

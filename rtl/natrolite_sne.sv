@@ -67,6 +67,7 @@ module natrolite_sne #(
   logic status_clear;
 
   logic query_load;
+  logic store_load;
   logic [47:0] query_point;
   logic [175:0] query_slots;
   logic [15:0] query_mask;
@@ -167,6 +168,7 @@ module natrolite_sne #(
     .credit_return      (credit_return),
     .two_frame_accepted (two_frame_accepted),
     .query_load         (query_load),
+    .store_load         (store_load),
     .query_point        (query_point),
     .query_slots        (query_slots),
     .query_mask         (query_mask),
@@ -244,7 +246,7 @@ module natrolite_sne #(
     .lookup_seq    (lookup_seq),
     .forward_hit   (forward_hit),
     .forward_point (forward_point),
-    .query_load    (query_load),
+    .query_load    (store_load),
     .query_point   (query_point),
     .query_seq     (query_seq),
     .beat_valid    (beat_valid),

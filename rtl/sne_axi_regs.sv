@@ -67,6 +67,7 @@ module sne_axi_regs #(
   logic        aw_held;
   logic [9:0]  aw_word;
   logic        w_held;
+  logic [4:0]  data_held;
   logic [31:0] w_data;
   logic [3:0]  w_strb;
 
@@ -100,8 +101,13 @@ module sne_axi_regs #(
   // registers would otherwise change for one cycle before their reset.
   assign write_fire = rst_pin_n & (aw_held | aw_take) & (w_held | w_take);
   assign write_word = aw_held ? aw_word : axi_awaddr[11:2];
-  assign write_data = w_held ? w_data : axi_wdata;
-  assign write_strb = w_held ? w_strb : axi_wstrb;
+  always_comb begin
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      write_data[8*byte_index +: 8] = data_held[byte_index] ? w_data[8*byte_index +: 8] : axi_wdata[8*byte_index +: 8];
+    end
+  end
+
+  assign write_strb = data_held[4] ? w_strb : axi_wstrb;
 
   // Compute next write channel state
   assign aw_held_next = (aw_held | aw_take) & ~write_fire;
@@ -118,6 +124,16 @@ module sne_axi_regs #(
       w_held <= w_held_next;
     end
   end
+
+  // Copy w_held for the data multiplexers
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (5)
+  ) u_held_copies (
+    .clk (clk),
+    .d   ({5{rst_n & w_held_next}}),
+    .q   (data_held)
+  );
 
   // Capture address and data
   always_ff @(posedge clk) begin

@@ -19,6 +19,9 @@ module sne_cov_lane (
   localparam int PRODUCTS = 6;
   localparam logic [PRODUCTS-1:0][1:0] FIRST_AXIS = {2'd1, 2'd0, 2'd0, 2'd2, 2'd1, 2'd0};
   localparam logic [PRODUCTS-1:0][1:0] SECOND_AXIS = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
+  localparam int OFFSET_COPIES = 3;
+  localparam logic [PRODUCTS-1:0][1:0] FIRST_COPY = {2'd2, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [PRODUCTS-1:0][1:0] SECOND_COPY = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
 
   // Reduce four words to a save and a carry word
   // The free bit 0 of each carry layer takes one of the two bits of ones.
@@ -32,26 +35,29 @@ module sne_cov_lane (
     return {save ^ carry ^ d, ((save[30:0] & carry[30:0]) | (save[30:0] & d[30:0]) | (carry[30:0] & d[30:0])), ones[1]};
   endfunction
 
-  // Multiply two signed 12-bit values into a save and a carry word
-  // The top row is inverted and its missing one enters as a carry bit.
-  function automatic logic [63:0] multiply(input logic [11:0] multiplicand, input logic [11:0] multiplier);
-    logic [31:0] extended;
+  // Reduce the partial products to a save and a carry word
+  // A square adds each pair above the diagonal once at twice its weight, and its
+  // diagonal is the operand itself. Row 12 holds the Baugh-Wooley correction
+  // 2^12 - 2^23, taken modulo 2^27, which is the same for a square.
+  function automatic logic [63:0] multiply(input logic [143:0] products, input logic [11:0] operand, input logic square);
     logic [15:0][31:0] rows;
     logic [7:0][31:0] first_level;
     logic [3:0][31:0] second_level;
-    extended = {{20{multiplicand[11]}}, multiplicand};
-    for (int row = 0; row < 16; row++) begin
-      if (row >= 12) begin
-        rows[row] = '0;
-      end else if (row == 11) begin
-        rows[row] = multiplier[row] ? ~(extended << row) : '0;
-      end else begin
-        rows[row] = multiplier[row] ? (extended << row) : '0;
+    rows = '0;
+    for (int row = 0; row < 12; row++) begin
+      for (int column = 0; column < 12; column++) begin
+        if (!square) begin
+          rows[row][row + column] = products[row * 12 + column];
+        end else if (column == row) begin
+          rows[row][2 * row] = operand[row];
+        end else if (column > row) begin
+          rows[row][row + column + 1] = products[column * (column - 1) / 2 + row];
+        end
       end
     end
+    rows[12] = 32'h0780_1000;
     for (int group = 0; group < 4; group++) begin
-      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3],
-                                           {1'b0, group == 0 ? multiplier[11] : 1'b0});
+      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3], 2'b00);
     end
     for (int group = 0; group < 2; group++) begin
       second_level[2*group +: 2] = compress(first_level[4*group], first_level[4*group+1],
@@ -84,7 +90,8 @@ module sne_cov_lane (
   logic [AXES-1:0] in_range;
   logic keep;
 
-  logic [AXES-1:0][11:0] offset_a;
+  logic [OFFSET_COPIES-1:0][AXES-1:0][11:0] offset_trimmed;
+  logic [OFFSET_COPIES-1:0][AXES-1:0][11:0] offset_a;
   logic valid_a;
   logic close_a;
   logic [3:0] seq_a;
@@ -97,16 +104,25 @@ module sne_cov_lane (
   logic [3:0] seq_b;
 
   logic clear;
+  logic [39:0] valid_copies;
+  logic [24:0] clear_copies;
   logic [4:0] count;
   logic [AXES-1:0][15:0] offset_sum;
   logic [PRODUCTS-1:0][26:0] product_sum;
 
+  logic [AXES-1:0][15:0] offset_keep;
+  logic [AXES-1:0][15:0] offset_take;
+  logic [AXES-1:0][15:0] offset_extended;
+  logic [PRODUCTS-1:0][26:0] product_keep;
+  logic [PRODUCTS-1:0][26:0] save_take;
+  logic [PRODUCTS-1:0][26:0] carry_take;
   logic [AXES-1:0][15:0] offset_base;
   logic [AXES-1:0][15:0] offset_term;
   logic [AXES-1:0][31:0] offset_next;
   logic [PRODUCTS-1:0][26:0] product_base;
   logic [PRODUCTS-1:0][26:0] product_save_term;
   logic [PRODUCTS-1:0][26:0] product_carry_term;
+  logic [PRODUCTS-1:0][143:0] partial_products;
   logic [PRODUCTS-1:0][63:0] product_words;
   logic [PRODUCTS-1:0][26:0] product_save_next;
   logic [PRODUCTS-1:0][26:0] product_carry_next;
@@ -137,10 +153,26 @@ module sne_cov_lane (
   assign keep = &in_range;
 
   // Stage A registers
-  always_ff @(posedge gated_clk) begin
-    for (int axis = 0; axis < AXES; axis++) begin
-      offset_a[axis] <= offset[axis][11:0];
+  // Copy 0 of each offset feeds its square and the next stage, and copies 1
+  // and 2 its two cross products.
+  always_comb begin
+    for (int copy = 0; copy < OFFSET_COPIES; copy++) begin
+      for (int axis = 0; axis < AXES; axis++) begin
+        offset_trimmed[copy][axis] = offset[axis][11:0];
+      end
     end
+  end
+
+  sne_fanout_copies #(
+    .WIDTH  (12 * AXES),
+    .COPIES (OFFSET_COPIES)
+  ) u_offset_copies (
+    .clk (gated_clk),
+    .d   (offset_trimmed),
+    .q   (offset_a)
+  );
+
+  always_ff @(posedge gated_clk) begin
     seq_a <= beat_seq;
   end
 
@@ -157,10 +189,21 @@ module sne_cov_lane (
   // Stage B products in carry-save form
   // Each product is kept as a save and a carry word, and the accumulator adds
   // both. A 12 x 12 multiplier with its own carry chain does not fit one cycle
-  // at SS.
+  // at SS. Products 0 to 2 are the squares.
+  for (genvar index = 0; index < PRODUCTS; index++) begin : g_product
+    sne_partial_products #(
+      .BITS   (12),
+      .SQUARE (index < AXES)
+    ) u_partial_products (
+      .multiplicand (offset_a[FIRST_COPY[index]][FIRST_AXIS[index]]),
+      .multiplier   (offset_a[SECOND_COPY[index]][SECOND_AXIS[index]]),
+      .products     (partial_products[index][(index < AXES ? 66 : 144) - 1:0])
+    );
+  end
+
   always_comb begin
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_words[index] = multiply(offset_a[FIRST_AXIS[index]], offset_a[SECOND_AXIS[index]]);
+      product_words[index] = multiply(partial_products[index], offset_a[0][FIRST_AXIS[index]], index < AXES);
     end
   end
 
@@ -169,7 +212,7 @@ module sne_cov_lane (
       product_save_b[index] <= product_words[index][58:32];
       product_carry_b[index] <= product_words[index][26:0];
     end
-    offset_b <= offset_a;
+    offset_b <= offset_a[0];
     seq_b <= seq_a;
   end
 
@@ -183,6 +226,27 @@ module sne_cov_lane (
     end
   end
 
+  // Copy valid and clear for the accumulator inputs
+  // Each copy serves one part of an offset or product word, and the last one
+  // the count, which keeps every copy under the fanout limit.
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (40)
+  ) u_valid_copies (
+    .clk (clk),
+    .d   ({40{rst_n & valid_a}}),
+    .q   (valid_copies)
+  );
+
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (25)
+  ) u_clear_copies (
+    .clk (clk),
+    .d   ({25{!rst_n | close_b}}),
+    .q   (clear_copies)
+  );
+
   // Stage C accumulators
   // The sums of a closed query stay readable for exactly one cycle (sum_valid).
   // The next edge starts the following query from zero, so its first beat can
@@ -191,14 +255,41 @@ module sne_cov_lane (
   // after the operand selection does not fit one cycle at SS.
   always_comb begin
     for (int axis = 0; axis < AXES; axis++) begin
-      offset_base[axis] = clear ? 16'd0 : offset_sum[axis];
-      offset_term[axis] = valid_b ? {{4{offset_b[axis][11]}}, offset_b[axis]} : 16'd0;
+      offset_keep[axis] = {{8{!clear_copies[21 + axis]}}, {8{!clear_copies[axis]}}};
+      offset_take[axis] = {16{valid_copies[axis]}};
+      offset_extended[axis] = {{4{offset_b[axis][11]}}, offset_b[axis]};
+    end
+    for (int index = 0; index < PRODUCTS; index++) begin
+      for (int third = 0; third < 3; third++) begin
+        product_keep[index][9*third +: 9] = {9{!clear_copies[3 + 3 * index + third]}};
+        save_take[index][9*third +: 9] = {9{valid_copies[3 + 6 * index + third]}};
+        carry_take[index][9*third +: 9] = {9{valid_copies[6 + 6 * index + third]}};
+      end
+    end
+  end
+
+  sne_operand_gate #(
+    .WIDTH (16 * AXES + 27 * PRODUCTS)
+  ) u_base_gate (
+    .enable ({offset_keep, product_keep}),
+    .d      ({offset_sum, product_sum}),
+    .q      ({offset_base, product_base})
+  );
+
+  sne_operand_gate #(
+    .WIDTH (16 * AXES + 54 * PRODUCTS)
+  ) u_term_gate (
+    .enable ({offset_take, save_take, carry_take}),
+    .d      ({offset_extended, product_save_b, product_carry_b}),
+    .q      ({offset_term, product_save_term, product_carry_term})
+  );
+
+  // Add the gated operands
+  always_comb begin
+    for (int axis = 0; axis < AXES; axis++) begin
       offset_next[axis] = prefix_sum({16'd0, offset_base[axis]}, {16'd0, offset_term[axis]});
     end
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_base[index] = clear ? 27'd0 : product_sum[index];
-      product_save_term[index] = valid_b ? product_save_b[index] : 27'd0;
-      product_carry_term[index] = valid_b ? product_carry_b[index] : 27'd0;
       product_save_next[index] = product_base[index] ^ product_save_term[index] ^ product_carry_term[index];
       product_carry_next[index] = {(product_base[index][25:0] & product_save_term[index][25:0])
                                  | (product_base[index][25:0] & product_carry_term[index][25:0])
@@ -208,7 +299,7 @@ module sne_cov_lane (
   end
 
   always_ff @(posedge gated_clk) begin
-    count <= (clear ? 5'd0 : count) + {4'd0, valid_b};
+    count <= (clear_copies[24] ? 5'd0 : count) + {4'd0, valid_copies[39]};
     for (int axis = 0; axis < AXES; axis++) begin
       offset_sum[axis] <= offset_next[axis][15:0];
     end

@@ -28,6 +28,7 @@ module sne_gather #(
   logic                    active;
   logic [15:0][10:0]       slot;
   logic [15:0][2:0]        bank;
+  logic [15:0]             load_mask;
   logic [15:0]             current;
   logic                    busy;
   logic [15:0]             first_pick;
@@ -116,7 +117,18 @@ module sne_gather #(
   end
 
   // Take the new query in its first cycle
-  assign current      = query_load ? query_mask : remaining;
+  // remaining is zero in that cycle, since the previous query closed with nothing
+  // left, so the mask only needs gating. The gate keeps query_load and the mask
+  // bits out of the pick and slot logic behind it.
+  sne_operand_gate #(
+    .WIDTH (16)
+  ) u_mask_gate (
+    .enable ({16{query_load}}),
+    .d      (query_mask),
+    .q      (load_mask)
+  );
+
+  assign current      = load_mask | remaining;
   assign busy         = query_load | active;
   assign pending_mask = current;
 

@@ -22,6 +22,7 @@ module sne_intake #(
 
   // Query register for the gather scheduler
   output logic         query_load,
+  output logic         store_load,
   output logic [47:0]  query_point,
   output logic [175:0] query_slots,
   output logic [15:0]  query_mask,
@@ -41,6 +42,9 @@ module sne_intake #(
 
   localparam int PHASE_BITS  = $clog2(FRAME);
   localparam int CREDIT_BITS = $clog2(QDEPTH + 1);
+  localparam int CAPTURE_BITS = 304;
+  localparam int READY_COPIES = 16;
+  localparam int SLICE_BITS = CAPTURE_BITS / READY_COPIES;
 
   logic [PHASE_BITS-1:0]  phase;
   logic                   frame_end;
@@ -57,6 +61,11 @@ module sne_intake #(
   logic [50:0]            flip_value;
   logic [11:0]            tag_table  [16];
   logic [50:0]            flip_table [16];
+  logic                   ready_next;
+  logic [READY_COPIES-1:0] ready_copies;
+  logic [CAPTURE_BITS-1:0] capture_data;
+  logic [CAPTURE_BITS-1:0] query_word;
+  logic [15:0]            table_row;
 
   assign accept         = qry_valid & qry_ready;
   assign query_accepted = accept;
@@ -102,15 +111,31 @@ module sne_intake #(
   // The raw reset clears the port at the first edge that samples it low. At the
   // edge that ends the reset the other state is still being cleared, so only the
   // enable counts there.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_pin_n)
-      qry_ready <= 1'b0;
+      ready_next = 1'b0;
     else if (!rst_n)
-      qry_ready <= intake_enable;
+      ready_next = intake_enable;
     else
-      qry_ready <= frame_end && intake_enable && !skip_frame
+      ready_next = frame_end && intake_enable && !skip_frame
                    && (credits_next < CREDIT_BITS'(QDEPTH));
   end
+
+  always_ff @(posedge clk) begin
+    qry_ready <= ready_next;
+  end
+
+  // Copy the ready register for the capture enables
+  // Each copy enables one slice of the 304 captured bits, which keeps every copy
+  // under the fanout limit of the datapath registers.
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (READY_COPIES)
+  ) u_ready_copies (
+    .clk (clk),
+    .d   ({READY_COPIES{ready_next}}),
+    .q   (ready_copies)
+  );
 
   // Sequence numbers
   always_ff @(posedge clk) begin
@@ -123,23 +148,32 @@ module sne_intake #(
   assign write_seq = accept ? next_seq + 1'b1 : next_seq;
 
   // Capture the query
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      query_load <= 1'b0;
-    else
-      query_load <= accept;
-  end
+  // query_load serves the gather scheduler and the table write, and its copy
+  // store_load the query point store in the banks.
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (2)
+  ) u_load_copies (
+    .clk (clk),
+    .d   ({2{rst_n & accept}}),
+    .q   ({store_load, query_load})
+  );
+
+  assign capture_data = {origin, next_seq, qry_data[251:0]};
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      query_point  <= qry_data[47:0];
-      query_slots  <= qry_data[223:48];
-      query_mask   <= qry_data[239:224];
-      query_tag    <= qry_data[251:240];
-      query_seq    <= next_seq;
-      query_origin <= origin;
+    for (int slice = 0; slice < READY_COPIES; slice++) begin
+      if (qry_valid && ready_copies[slice])
+        query_word[SLICE_BITS*slice +: SLICE_BITS] <= capture_data[SLICE_BITS*slice +: SLICE_BITS];
     end
   end
+
+  assign query_point  = query_word[47:0];
+  assign query_slots  = query_word[223:48];
+  assign query_mask   = query_word[239:224];
+  assign query_tag    = query_word[251:240];
+  assign query_seq    = query_word[255:252];
+  assign query_origin = query_word[303:256];
 
   // Form the flip reference per axis
   for (genvar axis = 0; axis < 3; axis++) begin : g_flip
@@ -159,17 +193,33 @@ module sne_intake #(
       flip_load <= query_load;
   end
 
+  // The flip value loads at every edge and the tag is written with it, because
+  // the query registers hold from acceptance until the table write one edge
+  // after query_load.
   always_ff @(posedge clk) begin
-    if (query_load) begin
+    flip_value <= query_flip;
+    if (flip_load) begin
       tag_table[query_seq] <= query_tag;
-      flip_value <= query_flip;
-    end
-    if (flip_load)
       flip_table[query_seq] <= flip_value;
+    end
   end
 
-  assign table_tag  = tag_table[table_seq];
-  assign table_flip = flip_table[table_seq];
+  // Read the query table
+  // table_seq is decoded into row selects that every bit of the read shares, so
+  // the selector's sequence register drives only the decoder.
+  always_comb begin
+    for (int row = 0; row < 16; row++)
+      table_row[row] = (table_seq == 4'(row));
+  end
+
+  always_comb begin
+    table_tag  = '0;
+    table_flip = '0;
+    for (int row = 0; row < 16; row++) begin
+      table_tag  = table_tag  | (table_row[row] ? tag_table[row]  : 12'd0);
+      table_flip = table_flip | (table_row[row] ? flip_table[row] : 51'd0);
+    end
+  end
 
   // Engine entry E frames after acceptance
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module sne_matrix_former #(
 
   localparam int AXES = 3;
   localparam int ENTRIES = 6;
+  localparam int HOLD_COPIES = 2 * AXES + 3 * ENTRIES + 1;
 
   // Reduce four words to a save and a carry word
   // The free bit 0 of each carry layer takes one of the two bits of ones.
@@ -33,21 +34,32 @@ module sne_matrix_former #(
   // Multiply into a save and a carry word
   // The rows are reduced by a tree of 4:2 compressors and the carry-propagate
   // add is left to the next stage. For a signed multiplier the top row is
-  // inverted and its missing one enters as a carry bit.
-  function automatic logic [63:0] multiply(input logic [31:0] multiplicand, input logic [15:0] multiplier,
-                                           input int width, input logic is_signed);
+  // inverted and its missing one enters as a carry bit. Rows 0 to 7 take the
+  // first copy of the multiplicand and rows 8 to 15 the second, and the low and
+  // high 16 columns each take their own copy of the multiplier. The inverted
+  // top row has ones in its low columns, so columns 0 to 7 of that row take a
+  // third copy of the multiplier sign (top_sign).
+  function automatic logic [63:0] multiply(input logic [31:0] multiplicand_low, input logic [31:0] multiplicand_high,
+                                           input logic [15:0] multiplier_low, input logic [15:0] multiplier_high,
+                                           input logic top_sign, input int width, input logic is_signed);
     logic [15:0][31:0] rows;
     logic [7:0][31:0] first_level;
     logic [3:0][31:0] second_level;
+    logic [31:0] shifted;
     logic correction;
-    correction = is_signed & multiplier[width-1];
+    correction = is_signed & multiplier_low[width-1];
     for (int row = 0; row < 16; row++) begin
+      shifted = ((row < 8) ? multiplicand_low : multiplicand_high) << row;
+      if (is_signed && row == width - 1) begin
+        shifted = ~shifted;
+      end
       if (row >= width) begin
         rows[row] = '0;
       end else if (is_signed && row == width - 1) begin
-        rows[row] = multiplier[row] ? ~(multiplicand << row) : '0;
+        rows[row] = {multiplier_high[row] ? shifted[31:16] : 16'h0000, multiplier_low[row] ? shifted[15:8] : 8'h00,
+                     top_sign ? shifted[7:0] : 8'h00};
       end else begin
-        rows[row] = multiplier[row] ? (multiplicand << row) : '0;
+        rows[row] = {multiplier_high[row] ? shifted[31:16] : 16'h0000, multiplier_low[row] ? shifted[15:0] : 16'h0000};
       end
     end
     for (int group = 0; group < 4; group++) begin
@@ -73,21 +85,22 @@ module sne_matrix_former #(
     return factors;
   endfunction
 
-  // Add two words with a Kogge-Stone carry tree
-  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b);
+  // Add two words and a carry with a Kogge-Stone carry tree
+  function automatic logic [31:0] prefix_sum(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
     logic [31:0] generate_bits;
     logic [31:0] propagate_bits;
     logic [31:0] half_sum;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     half_sum = propagate_bits;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
     for (int distance = 1; distance < 32; distance = distance * 2) begin
       for (int position = 31; position >= distance; position--) begin
         generate_bits[position] = generate_bits[position] | (propagate_bits[position] & generate_bits[position - distance]);
         propagate_bits[position] = propagate_bits[position] & propagate_bits[position - distance];
       end
     end
-    return half_sum ^ {generate_bits[30:0], 1'b0};
+    return half_sum ^ {generate_bits[30:0], carry_in};
   endfunction
 
   logic [4:0] total_count;
@@ -95,21 +108,28 @@ module sne_matrix_former #(
   logic [ENTRIES-1:0][26:0] total_products;
 
   logic [1:0] slot_valid;
-  logic [1:0][4:0] slot_count;
+  logic [1:0] slot_valid_next;
+  logic [1:0] group_next;
+  logic [HOLD_COPIES-1:0] hold_copies;
+  logic [4:0] waiting_count;
+  logic load_waiting;
+  logic load_lane;
+  logic [4:0] count_next;
+  logic [3:0][4:0] count_copies;
+  logic [2:0][1:0][1:0][15:0] factors_next;
+  logic [1:0][1:0][1:0][15:0] head_factors;
+  logic [1:0] head_signs;
   logic [AXES-1:0][15:0] waiting_offsets;
   logic [2:0][1:0][1:0][15:0] total_factors;
   logic [2:0][1:0][1:0][15:0] waiting_factors;
-  logic [2:0][1:0][1:0][15:0] slot_factors;
+  logic [2:1][1:0][1:0][15:0] slot_factors;
   logic [1:0][ENTRIES-1:0][26:0] slot_products;
   logic [1:0][3:0] slot_seq;
   logic [1:0] group;
   logic last_group;
   logic slot_release;
 
-  logic [4:0] count_operand;
   logic [1:0][26:0] product_operand;
-  logic [1:0][15:0] first_operand;
-  logic [1:0][15:0] second_operand;
 
   logic product_valid;
   logic [1:0] product_group;
@@ -122,8 +142,6 @@ module sne_matrix_former #(
 
   logic [1:0][31:0] difference_save;
   logic [1:0][31:0] difference_carry;
-  logic [1:0][31:0] negated_save;
-  logic [1:0][31:0] negated_carry;
   logic [1:0][31:0] difference;
   logic [1:0][31:0] negated_difference;
 
@@ -136,10 +154,10 @@ module sne_matrix_former #(
   logic [30:0] magnitude_union;
   logic [3:0] base_shift;
   logic [ENTRIES-1:0][16:0] shift_result;
+  logic [5:0][ENTRIES-1:0] negative_copies;
 
   logic shift_ready;
-  logic [ENTRIES-1:0][16:0] shifted;
-  logic [ENTRIES-1:0] shifted_negative;
+  logic [2:0][ENTRIES-1:0][16:0] shifted;
   logic [3:0] shifted_seq;
   logic shifted_degenerate;
 
@@ -158,10 +176,10 @@ module sne_matrix_former #(
     for (int lane = 0; lane < LANES; lane++) begin
       total_count = total_count + lane_count[lane];
       for (int axis = 0; axis < AXES; axis++) begin
-        total_offsets[axis] = 16'(prefix_sum({16'd0, total_offsets[axis]}, {16'd0, lane_offsets[lane][axis]}));
+        total_offsets[axis] = 16'(prefix_sum({16'd0, total_offsets[axis]}, {16'd0, lane_offsets[lane][axis]}, 1'b0));
       end
       for (int index = 0; index < ENTRIES; index++) begin
-        total_products[index] = 27'(prefix_sum({5'd0, total_products[index]}, {5'd0, lane_products[lane][index]}));
+        total_products[index] = 27'(prefix_sum({5'd0, total_products[index]}, {5'd0, lane_products[lane][index]}, 1'b0));
       end
     end
   end
@@ -172,23 +190,44 @@ module sne_matrix_former #(
   assign last_group = (group == 2'd2);
   assign slot_release = slot_valid[0] & last_group;
 
+  always_comb begin
+    slot_valid_next = slot_valid;
+    group_next = group;
+    if (slot_release) begin
+      slot_valid_next[0] = slot_valid[1] | lane_valid;
+      slot_valid_next[1] = slot_valid[1] & lane_valid;
+    end else if (lane_valid) begin
+      slot_valid_next[0] = 1'b1;
+      slot_valid_next[1] = slot_valid[0];
+    end
+    if (slot_valid[0]) begin
+      group_next = last_group ? 2'd0 : group + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
       group <= 2'd0;
     end else begin
-      if (slot_release) begin
-        slot_valid[0] <= slot_valid[1] | lane_valid;
-        slot_valid[1] <= slot_valid[1] & lane_valid;
-      end else if (lane_valid) begin
-        slot_valid[0] <= 1'b1;
-        slot_valid[1] <= slot_valid[0];
-      end
-      if (slot_valid[0]) begin
-        group <= last_group ? 2'd0 : group + 2'd1;
-      end
+      slot_valid <= slot_valid_next;
+      group <= group_next;
     end
   end
+
+  // Decide the waiting slot load a cycle ahead
+  // The waiting slot loads the lane totals at every edge unless it holds a query
+  // that stays for the next cycle. The decision is registered in copies of at
+  // most nine bits of the slot each, because a load taken from lane_valid put
+  // that register on every enable.
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (HOLD_COPIES)
+  ) u_hold_copies (
+    .clk (clk),
+    .d   ({HOLD_COPIES{rst_n & slot_valid_next[1] & !(slot_valid_next[0] & group_next == 2'd2)}}),
+    .q   (hold_copies)
+  );
 
   // Pair the offsets by group
   // Groups 0, 1 and 2 form the entry pairs (xx, yy), (zz, xy) and (xz, yz).
@@ -198,27 +237,79 @@ module sne_matrix_former #(
   // Load and rotate the slots
   // The head slot turns its products and factors by one group a cycle, so the
   // multipliers always read the same registers and need no operand multiplexer.
+  // An empty head slot turns as well, because its next load replaces it whole.
+  assign load_waiting = slot_release && slot_valid[1];
+  assign load_lane = lane_valid && (slot_release || !slot_valid[0]);
+
+  always_comb begin
+    if (load_waiting) begin
+      count_next = waiting_count;
+      factors_next = waiting_factors;
+    end else if (load_lane) begin
+      count_next = total_count;
+      factors_next = total_factors;
+    end else begin
+      count_next = count_copies[0];
+      factors_next = {head_factors[0], slot_factors[2], slot_factors[1]};
+    end
+  end
+
+  // Copy the multiplier operands of the head slot
+  // Each copy feeds half of the rows or half of the columns of a multiplier.
+  sne_fanout_copies #(
+    .WIDTH  (5),
+    .COPIES (4)
+  ) u_count_copies (
+    .clk (clk),
+    .d   ({4{count_next}}),
+    .q   (count_copies)
+  );
+
+  sne_fanout_copies #(
+    .WIDTH  (64),
+    .COPIES (2)
+  ) u_factor_copies (
+    .clk (clk),
+    .d   ({2{factors_next[0]}}),
+    .q   (head_factors)
+  );
+
+  sne_fanout_copies #(
+    .WIDTH  (2),
+    .COPIES (1)
+  ) u_sign_copies (
+    .clk (clk),
+    .d   ({factors_next[0][1][1][15], factors_next[0][0][1][15]}),
+    .q   (head_signs)
+  );
+
   always_ff @(posedge clk) begin
-    if (slot_release && slot_valid[1]) begin
-      slot_count[0] <= slot_count[1];
-      slot_factors <= waiting_factors;
+    slot_factors[2:1] <= factors_next[2:1];
+    if (load_waiting) begin
       slot_products[0] <= slot_products[1];
       slot_seq[0] <= slot_seq[1];
-    end else if (lane_valid && (slot_release || !slot_valid[0])) begin
-      slot_count[0] <= total_count;
-      slot_factors <= total_factors;
+    end else if (load_lane) begin
       slot_products[0] <= total_products;
       slot_seq[0] <= lane_seq;
-    end else if (slot_valid[0]) begin
+    end else begin
       for (int index = 0; index < 3; index++) begin
-        slot_factors[index] <= slot_factors[(index + 1) % 3];
         slot_products[0][2*index +: 2] <= slot_products[0][(2*index + 2) % ENTRIES +: 2];
       end
     end
-    if (lane_valid && (slot_release ? slot_valid[1] : slot_valid[0])) begin
-      slot_count[1] <= total_count;
-      waiting_offsets <= total_offsets;
-      slot_products[1] <= total_products;
+    for (int axis = 0; axis < AXES; axis++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (!hold_copies[2 * axis + half])
+          waiting_offsets[axis][8*half +: 8] <= total_offsets[axis][8*half +: 8];
+      end
+    end
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int third = 0; third < 3; third++) begin
+        if (!hold_copies[2 * AXES + 3 * index + third])
+          slot_products[1][index][9*third +: 9] <= total_products[index][9*third +: 9];
+      end
+    end
+    if (!hold_copies[HOLD_COPIES - 1]) begin
+      waiting_count <= total_count;
       slot_seq[1] <= lane_seq;
     end
   end
@@ -231,13 +322,9 @@ module sne_matrix_former #(
   end
 
   // Take operands from the head slot
-  assign count_operand = slot_count[0];
-
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       product_operand[pair] = slot_products[0][pair];
-      first_operand[pair] = slot_factors[0][pair][0];
-      second_operand[pair] = slot_factors[0][pair][1];
     end
   end
 
@@ -250,41 +337,43 @@ module sne_matrix_former #(
     end
   end
 
+  // The product registers load at every edge, because product_valid marks the
+  // edges that carry a group.
   always_ff @(posedge clk) begin
-    if (slot_valid[0]) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        {count_save[pair], count_carry[pair]} <=
-            multiply({{5{product_operand[pair][26]}}, product_operand[pair]}, {11'd0, count_operand}, 5, 1'b0);
-        {sum_save[pair], sum_carry[pair]} <=
-            multiply({{16{first_operand[pair][15]}}, first_operand[pair]}, second_operand[pair], 16, 1'b1);
-      end
-      product_group <= group;
+    for (int pair = 0; pair < 2; pair++) begin
+      {count_save[pair], count_carry[pair]} <=
+          multiply({{5{product_operand[pair][26]}}, product_operand[pair]},
+                   {{5{product_operand[pair][26]}}, product_operand[pair]},
+                   {11'd0, count_copies[2*pair]}, {11'd0, count_copies[2*pair+1]}, 1'b0, 5, 1'b0);
+      {sum_save[pair], sum_carry[pair]} <=
+          multiply({{16{head_factors[0][pair][0][15]}}, head_factors[0][pair][0]},
+                   {{16{head_factors[1][pair][0][15]}}, head_factors[1][pair][0]},
+                   head_factors[0][pair][1], head_factors[1][pair][1], head_signs[pair], 16, 1'b1);
     end
-    if (slot_release) begin
-      product_seq <= slot_seq[0];
-      product_degenerate <= (slot_count[0] < 5'd3);
-    end
+    product_group <= group;
+    product_seq <= slot_seq[0];
+    product_degenerate <= (count_copies[0] < 5'd3);
   end
 
   // Compress the products
-  // n S - S S and its negation are each reduced to a save and a carry word.
-  // The two ones complete the two inverted words.
+  // n S - S S is reduced to a save and a carry word. The two ones complete the
+  // two inverted words.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       {difference_save[pair], difference_carry[pair]} =
           compress(count_save[pair], count_carry[pair], ~sum_save[pair], ~sum_carry[pair], 2'b11);
-      {negated_save[pair], negated_carry[pair]} =
-          compress(sum_save[pair], sum_carry[pair], ~count_save[pair], ~count_carry[pair], 2'b11);
     end
   end
 
   // Add and split sign
   // The two adds are written as prefix adders, because the default carry chain
-  // of a 32-bit add does not fit one core_clk cycle at the SS corner.
+  // of a 32-bit add does not fit one core_clk cycle at the SS corner. The
+  // negation adds both inverted words and two. Bit 0 of the carry word is always
+  // one, so its inverse is replaced by a one and the other one enters as carry.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      difference[pair] = prefix_sum(difference_save[pair], difference_carry[pair]);
-      negated_difference[pair] = prefix_sum(negated_save[pair], negated_carry[pair]);
+      difference[pair] = prefix_sum(difference_save[pair], difference_carry[pair], 1'b0);
+      negated_difference[pair] = prefix_sum(~difference_save[pair], {~difference_carry[pair][31:1], 1'b1}, 1'b1);
     end
   end
 
@@ -303,10 +392,8 @@ module sne_matrix_former #(
         negative[2*product_group+pair] <= difference[pair][31];
       end
     end
-    if (product_valid && product_group == 2'd2) begin
-      entry_seq <= product_seq;
-      entry_degenerate <= product_degenerate;
-    end
+    entry_seq <= product_seq;
+    entry_degenerate <= product_degenerate;
   end
 
   // Find the base shift
@@ -340,13 +427,31 @@ module sne_matrix_former #(
     end
   end
 
+  // The shifted matrix is read only in the cycle after entry_ready, so it
+  // loads at every edge. Copy k serves the rounding at shift base_shift + k.
+  sne_fanout_copies #(
+    .WIDTH  (17 * ENTRIES),
+    .COPIES (3)
+  ) u_shifted_copies (
+    .clk (clk),
+    .d   ({3{shift_result}}),
+    .q   (shifted)
+  );
+
+  // Copies 2k and 2k + 1 of the signs steer the low and high bytes of the
+  // rounding at shift base_shift + k, and copies 0 and 2 also the fit tests.
+  sne_fanout_copies #(
+    .WIDTH  (ENTRIES),
+    .COPIES (6)
+  ) u_negative_copies (
+    .clk (clk),
+    .d   ({6{negative}}),
+    .q   (negative_copies)
+  );
+
   always_ff @(posedge clk) begin
-    if (entry_ready) begin
-      shifted <= shift_result;
-      shifted_negative <= negative;
-      shifted_seq <= entry_seq;
-      shifted_degenerate <= entry_degenerate;
-    end
+    shifted_seq <= entry_seq;
+    shifted_degenerate <= entry_degenerate;
   end
 
   // Choose the smallest shift that fits
@@ -354,8 +459,8 @@ module sne_matrix_former #(
   // into range when that value is at most 65534, or 65536 for a negative entry.
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      fits_base[index] = shifted_negative[index] ? (shifted[index] <= 17'd65536) : (shifted[index] <= 17'd65534);
-      fits_next[index] = shifted_negative[index] ? ((shifted[index] >> 1) <= 17'd65536) : ((shifted[index] >> 1) <= 17'd65534);
+      fits_base[index] = negative_copies[0][index] ? (shifted[0][index] <= 17'd65536) : (shifted[0][index] <= 17'd65534);
+      fits_next[index] = negative_copies[2][index] ? ((shifted[1][index] >> 1) <= 17'd65536) : ((shifted[1][index] >> 1) <= 17'd65534);
     end
   end
 
@@ -367,10 +472,11 @@ module sne_matrix_former #(
   always_comb begin
     for (int extra = 0; extra < 3; extra++) begin
       for (int index = 0; index < ENTRIES; index++) begin
-        rounding_input[extra][index] = shifted[index] >> extra;
+        rounding_input[extra][index] = shifted[extra][index] >> extra;
         rounded_up[extra][index] = rounding_input[extra][index] + 17'd1;
         rounded_down[extra][index] = {1'b0, rounding_input[extra][index]} - 18'd1;
-        rounded[extra][index] = shifted_negative[index] ? ~rounded_down[extra][index][16:1] : rounded_up[extra][index][16:1];
+        rounded[extra][index][7:0] = negative_copies[2*extra][index] ? ~rounded_down[extra][index][8:1] : rounded_up[extra][index][8:1];
+        rounded[extra][index][15:8] = negative_copies[2*extra+1][index] ? ~rounded_down[extra][index][16:9] : rounded_up[extra][index][16:9];
       end
     end
   end

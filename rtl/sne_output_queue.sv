@@ -25,6 +25,8 @@ module sne_output_queue #(
   logic [INDEX_WIDTH-1:0] tail;
   logic [COUNT_WIDTH-1:0] count;
   logic [60:0] port_normal;
+  logic [ENTRIES-1:0] head_row;
+  logic [60:0] head_normal;
 
   logic transfer;
   logic port_free;
@@ -59,10 +61,24 @@ module sne_output_queue #(
     end
   end
 
+  // Read the head entry
+  // The head index is decoded into row selects that every bit of the read
+  // shares, so the pointer register drives only the decoder.
+  always_comb begin
+    for (int row = 0; row < ENTRIES; row++)
+      head_row[row] = (head == INDEX_WIDTH'(row));
+  end
+
+  always_comb begin
+    head_normal = '0;
+    for (int row = 0; row < ENTRIES; row++)
+      head_normal = head_normal | (head_row[row] ? entry_normal[row] : 61'd0);
+  end
+
   // Load port data
   always_ff @(posedge clk) begin
     if (pop) begin
-      port_normal <= entry_normal[head];
+      port_normal <= head_normal;
     end else if (load_direct) begin
       port_normal <= sel_normal;
     end

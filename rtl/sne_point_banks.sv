@@ -38,11 +38,19 @@ module sne_point_banks #(
   output logic [3:0]             beat_seq
 );
 
+  localparam int SELECT_COPIES = 4;
+  localparam int SLICE_BITS = 48 / SELECT_COPIES;
+
   logic [7:0][63:0]        bank_rdata;
+  logic [47:0]             write_point;
+  logic [LANES-1:0][SELECT_COPIES-1:0][8:0] select_next;
+  logic [LANES-1:0][SELECT_COPIES-1:0][8:0] array_select;
+  logic [SELECT_COPIES-1:0] parity_copies;
+  localparam int STORE_COPIES = 6;
+  localparam int STORE_BITS = 48 / STORE_COPIES;
+  logic [STORE_COPIES-1:0][1:0] store_write;
   logic                    lookup_close;
   logic [LANES-1:0]        array_valid;
-  logic [LANES-1:0][2:0]   array_bank;
-  logic [LANES-1:0]        array_hit;
   logic [LANES-1:0][47:0]  array_point;
   logic                    array_close;
   logic [3:0]              array_seq;
@@ -58,7 +66,6 @@ module sne_point_banks #(
     logic       bank_ce;
     logic       bank_we;
     logic [7:0] bank_addr;
-    logic [47:0] bank_wdata;
 
     always_comb begin
       logic [10:0] request;
@@ -87,8 +94,6 @@ module sne_point_banks #(
 
     always_ff @(posedge clk) begin
       bank_addr <= read_here ? read_word : retire_slot[10:3];
-      if (write_here)
-        bank_wdata <= retire_point;
     end
 
     sne_sram_256x64 u_sram (
@@ -97,9 +102,16 @@ module sne_point_banks #(
       .ce          (bank_ce),
       .we          (bank_we),
       .addr        (bank_addr),
-      .wdata       ({16'h0000, bank_wdata}),
+      .wdata       ({16'h0000, write_point}),
       .rdata       (bank_rdata[b])
     );
+  end
+
+  // Load the write data
+  // One register serves all eight banks and loads at every edge, since a macro
+  // samples the data only with its bank_we.
+  always_ff @(posedge clk) begin
+    write_point <= retire_point;
   end
 
   // Lookup stage, in step with the bank registers
@@ -131,19 +143,57 @@ module sne_point_banks #(
 
   always_ff @(posedge clk) begin
     array_seq   <= lookup_seq;
-    array_hit   <= forward_hit;
     array_point <= forward_point;
   end
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_array_bank
-    always_ff @(posedge clk)
-      array_bank[lane] <= lookup_slot[lane][2:0];
+  // Decode the crossbar selects
+  // Bits 7 to 0 pick a bank and bit 8 the forwarded point. Each copy of the
+  // selects steers one slice of the beat point.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    logic [8:0] select;
+
+    assign select = forward_hit[lane] ? 9'h100 : {1'b0, 8'(8'd1 << lookup_slot[lane][2:0])};
+    assign select_next[lane] = {SELECT_COPIES{select}};
   end
 
+  sne_fanout_copies #(
+    .WIDTH  (9),
+    .COPIES (LANES * SELECT_COPIES)
+  ) u_select_copies (
+    .clk (clk),
+    .d   (select_next),
+    .q   (array_select)
+  );
+
+  sne_fanout_copies #(
+    .WIDTH  (1),
+    .COPIES (SELECT_COPIES)
+  ) u_parity_copies (
+    .clk (clk),
+    .d   ({SELECT_COPIES{lookup_seq[0]}}),
+    .q   (parity_copies)
+  );
+
   // Keep the query point of the last two queries
+  // The point is stored one edge after query_load from the held query
+  // registers, so the write enables come from registers of their own. The first
+  // beat of the query reads it two edges later.
+  sne_fanout_copies #(
+    .WIDTH  (2),
+    .COPIES (STORE_COPIES)
+  ) u_store_copies (
+    .clk (clk),
+    .d   ({STORE_COPIES{query_load & query_seq[0], query_load & !query_seq[0]}}),
+    .q   (store_write)
+  );
+
   always_ff @(posedge clk) begin
-    if (query_load)
-      point_store[query_seq[0]] <= query_point;
+    for (int slice = 0; slice < STORE_COPIES; slice++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (store_write[slice][entry])
+          point_store[entry][STORE_BITS*slice +: STORE_BITS] <= query_point[STORE_BITS*slice +: STORE_BITS];
+      end
+    end
   end
 
   // Crossbar and beat registers
@@ -158,17 +208,21 @@ module sne_point_banks #(
   end
 
   always_ff @(posedge clk) begin
-    beat_seq   <= array_seq;
-    beat_query <= point_store[array_seq[0]];
+    beat_seq <= array_seq;
+    for (int slice = 0; slice < SELECT_COPIES; slice++)
+      beat_query[SLICE_BITS*slice +: SLICE_BITS] <= point_store[parity_copies[slice]][SLICE_BITS*slice +: SLICE_BITS];
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_crossbar
-    logic [63:0] bank_word;
-
-    assign bank_word = bank_rdata[array_bank[lane]];
-
-    always_ff @(posedge clk)
-      beat_point[lane] <= array_hit[lane] ? array_point[lane] : bank_word[47:0];
+    always_ff @(posedge clk) begin
+      for (int slice = 0; slice < SELECT_COPIES; slice++) begin
+        logic [SLICE_BITS-1:0] word;
+        word = array_select[lane][slice][8] ? array_point[lane][SLICE_BITS*slice +: SLICE_BITS] : '0;
+        for (int bank = 0; bank < 8; bank++)
+          word = word | (array_select[lane][slice][bank] ? bank_rdata[bank][SLICE_BITS*slice +: SLICE_BITS] : '0);
+        beat_point[lane][SLICE_BITS*slice +: SLICE_BITS] <= word;
+      end
+    end
   end
 
 endmodule

@@ -51,6 +51,8 @@ module sne_write_buffer #(
   logic [DEPTH-1:0]       shifted_valid;
   logic [DEPTH-1:0]       next_valid;
   logic [DEPTH-1:0]       insert;
+  logic [10:0]            head_next;
+  logic [1:0][10:0]       compare_slot;
 
   assign accept         = pw_valid & pw_ready;
   assign write_accepted = accept;
@@ -71,10 +73,23 @@ module sne_write_buffer #(
   // is below its own, compared modulo 16 over half the range.
   assign head_age = query_seq - entry_seq[0];
 
+  // Copy the head slot for the comparators
+  // Each copy serves eight of the sixteen slot comparators.
+  assign head_next = insert[0] ? pw_slot : (retire_valid ? entry_slot[1] : entry_slot[0]);
+
+  sne_fanout_copies #(
+    .WIDTH  (11),
+    .COPIES (2)
+  ) u_compare_copies (
+    .clk (clk),
+    .d   ({2{head_next}}),
+    .q   (compare_slot)
+  );
+
   always_comb begin
     slot_pending = 1'b0;
     for (int i = 0; i < 16; i++)
-      slot_pending = slot_pending | (pending_mask[i] && query_slots[11*i +: 11] == head_slot);
+      slot_pending = slot_pending | (pending_mask[i] && query_slots[11*i +: 11] == compare_slot[i / 8]);
   end
 
   assign retire_valid = entry_valid[0] && !bank_busy && !(slot_pending && head_age[3]);

@@ -10,6 +10,8 @@ kit_ram=$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v
 
 sources=(
   "$rtl/sne_clock_gate.sv"
+  "$rtl/sne_fanout_copies.sv"
+  "$rtl/sne_operand_gate.sv"
   "$rtl/sne_sram_256x64.sv"
   "$rtl/sne_intake.sv"
   "$rtl/sne_gather.sv"

@@ -421,7 +421,8 @@ def run(command, **kwargs):
 def build(lanes, work, rtl, clock_gate, jobs):
     directory = os.path.join(work, f"obj_lanes{lanes}")
     sources = [os.path.join(rtl, name) for name in
-               ("sne_cov_lane.sv", "sne_matrix_former.sv", "sne_holding_buffer.sv")]
+               ("sne_fanout_copies.sv", "sne_partial_products.sv", "sne_operand_gate.sv",
+                "sne_cov_lane.sv", "sne_matrix_former.sv", "sne_holding_buffer.sv")]
     sources += [clock_gate, os.path.join(ROOT, "tests", "unit", "lanes", "icg_model.sv"),
                 os.path.join(ROOT, "tests", "unit", "lanes", "tb_lanes.sv")]
     run(["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-DECLFILENAME",

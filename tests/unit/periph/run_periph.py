@@ -9,6 +9,7 @@ import sys
 HERE = pathlib.Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 SOURCES = [
+    ROOT / "rtl" / "sne_fanout_copies.sv",
     ROOT / "rtl" / "sne_output_queue.sv",
     ROOT / "rtl" / "sne_event_counters.sv",
     ROOT / "rtl" / "sne_axi_regs.sv",
