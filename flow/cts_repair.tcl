@@ -43,6 +43,10 @@ foreach bank [$block getInsts] {
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $leaf_net
+
+  # Size the gate up for the bank clock pin
+  # An ICGx1 took about 170 ps at SS to drive the bank clock pin and its wire.
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
   puts "[$gate getName] moved to [$leaf_net getName], [expr {$best_distance / 1000.0}] um away"
 }
 
