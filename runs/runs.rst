@@ -12,4 +12,6 @@ r01    e0d0bf4     2 and 1  synthesis                                           
 r02    0c116d2     2        placement    -313.6      -418,830                               16,711            r02_first_placement.rst
 r03    a6deb50     1        placement    -306.4      -405,775                               14,664            r03_one_lane_placement.rst
 r04    35a4458     1        placement    -119.7      -33,404                                15,919            r04_shorter_carries.rst
+r05    35a4458     1        routing      -133.6      -45,460         +10   0                                  r05_first_clock_tree_and_route.rst
+r06    d7cba91     1        placement    -8.6        -8.6                                   12,613            r06_engine_rework.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
