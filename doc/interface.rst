@@ -223,6 +223,9 @@ edge R0. The first edge after the reset that samples it high is edge E0.
 * The registers take their reset values from the edge after R0. A query
   accepted at a ``core_clk`` edge after that edge uses the zero origin. A
   query accepted earlier keeps the origin that it captured.
+* ``CONTROL.INTAKE_EN`` is the exception. It is 1 after R0 itself, because
+  the intake loads ``qry_ready`` from it at the end of a core reset, and it
+  must be defined when both resets are asserted together at power-up.
 * An address can be accepted at the first edge after E0.
 * The ``core_clk`` domain keeps running: queries, normals, counters and
   ``STATUS.LATE`` are not affected.

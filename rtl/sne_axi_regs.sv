@@ -162,8 +162,11 @@ module sne_axi_regs #(
   assign axi_bresp = 2'b00;
 
   // Update control register
+  // INTAKE_EN is set by the raw reset, at the first edge that samples
+  // axi_aresetn low. The intake loads qry_ready from it at the end of a core
+  // reset, which can come before the registered reset has acted.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       control_intake <= 1'b1;
     end else if (write_fire && write_word == WORD_CONTROL && write_strb[0]) begin
       control_intake <= write_data[0];
@@ -204,8 +207,9 @@ module sne_axi_regs #(
 
   // Clear late status
   // The pulse lasts one cfg_clk cycle, which the core side sees at two edges.
+  // It is cleared by the raw reset for the same reason as INTAKE_EN.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_pin_n) begin
       status_clear <= 1'b0;
     end else begin
       status_clear <= write_fire && write_word == WORD_STATUS && write_strb[0] && write_data[0];

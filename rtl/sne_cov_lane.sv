@@ -17,11 +17,11 @@ module sne_cov_lane (
 
   localparam int AXES = 3;
   localparam int PRODUCTS = 6;
-  localparam logic [PRODUCTS-1:0][1:0] FIRST_AXIS = {2'd1, 2'd0, 2'd0, 2'd2, 2'd1, 2'd0};
-  localparam logic [PRODUCTS-1:0][1:0] SECOND_AXIS = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
+  localparam logic [2*PRODUCTS-1:0] FIRST_AXIS = {2'd1, 2'd0, 2'd0, 2'd2, 2'd1, 2'd0};
+  localparam logic [2*PRODUCTS-1:0] SECOND_AXIS = {2'd2, 2'd2, 2'd1, 2'd2, 2'd1, 2'd0};
   localparam int OFFSET_COPIES = 3;
-  localparam logic [PRODUCTS-1:0][1:0] FIRST_COPY = {2'd2, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0};
-  localparam logic [PRODUCTS-1:0][1:0] SECOND_COPY = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [2*PRODUCTS-1:0] FIRST_COPY = {2'd2, 2'd2, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [2*PRODUCTS-1:0] SECOND_COPY = {2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
 
   // Reduce four words to a save and a carry word
   // The free bit 0 of each carry layer takes one of the two bits of ones.
@@ -41,27 +41,31 @@ module sne_cov_lane (
   // 2^12 - 2^23, taken modulo 2^27, which is the same for a square.
   function automatic logic [63:0] multiply(input logic [143:0] products, input logic [11:0] operand, input logic square);
     logic [15:0][31:0] rows;
+    logic [31:0] row_bits;
     logic [7:0][31:0] first_level;
     logic [3:0][31:0] second_level;
     rows = '0;
     for (int row = 0; row < 12; row++) begin
+      row_bits = '0;
       for (int column = 0; column < 12; column++) begin
         if (!square) begin
-          rows[row][row + column] = products[row * 12 + column];
+          row_bits[row + column] = products[row * 12 + column];
         end else if (column == row) begin
-          rows[row][2 * row] = operand[row];
+          row_bits[2 * row] = operand[row];
         end else if (column > row) begin
-          rows[row][row + column + 1] = products[column * (column - 1) / 2 + row];
+          row_bits[row + column + 1] = products[column * (column - 1) / 2 + row];
         end
       end
+      rows[row] = row_bits;
     end
     rows[12] = 32'h0780_1000;
     for (int group = 0; group < 4; group++) begin
-      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3], 2'b00);
+      {first_level[2*group + 1], first_level[2*group]} = compress(rows[4*group], rows[4*group+1], rows[4*group+2],
+                                                                  rows[4*group+3], 2'b00);
     end
     for (int group = 0; group < 2; group++) begin
-      second_level[2*group +: 2] = compress(first_level[4*group], first_level[4*group+1],
-                                            first_level[4*group+2], first_level[4*group+3], 2'b00);
+      {second_level[2*group + 1], second_level[2*group]} = compress(first_level[4*group], first_level[4*group+1],
+                                                                    first_level[4*group+2], first_level[4*group+3], 2'b00);
     end
     return compress(second_level[0], second_level[1], second_level[2], second_level[3], 2'b00);
   endfunction
@@ -142,12 +146,10 @@ module sne_cov_lane (
   // The difference is taken as point + ~query + 1 on the prefix adder, with the
   // one in a low guard bit. An offset lies in -2047 to 2047 when bits 16 to 11
   // agree, except for -2048.
-  always_comb begin
-    for (int axis = 0; axis < AXES; axis++) begin
-      offset[axis] = 17'(prefix_sum({14'd0, beat_point[16*axis+15], beat_point[16*axis +: 16], 1'b1},
-                                    {14'd0, ~beat_query[16*axis+15], ~beat_query[16*axis +: 16], 1'b1}) >> 1);
-      in_range[axis] = (~|offset[axis][16:11]) | (&offset[axis][16:11] & |offset[axis][10:0]);
-    end
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_offset
+    assign offset[axis] = 17'(prefix_sum({14'd0, beat_point[16*axis+15], beat_point[16*axis +: 16], 1'b1},
+                                         {14'd0, ~beat_query[16*axis+15], ~beat_query[16*axis +: 16], 1'b1}) >> 1);
+    assign in_range[axis] = (~|offset[axis][16:11]) | (&offset[axis][16:11] & |offset[axis][10:0]);
   end
 
   assign keep = &in_range;
@@ -155,11 +157,9 @@ module sne_cov_lane (
   // Stage A registers
   // Copy 0 of each offset feeds its square and the next stage, and copies 1
   // and 2 its two cross products.
-  always_comb begin
-    for (int copy = 0; copy < OFFSET_COPIES; copy++) begin
-      for (int axis = 0; axis < AXES; axis++) begin
-        offset_trimmed[copy][axis] = offset[axis][11:0];
-      end
+  for (genvar copy = 0; copy < OFFSET_COPIES; copy++) begin : g_trim
+    for (genvar axis = 0; axis < AXES; axis++) begin : g_axis
+      assign offset_trimmed[copy][axis] = offset[axis][11:0];
     end
   end
 
@@ -195,23 +195,26 @@ module sne_cov_lane (
       .BITS   (12),
       .SQUARE (index < AXES)
     ) u_partial_products (
-      .multiplicand (offset_a[FIRST_COPY[index]][FIRST_AXIS[index]]),
-      .multiplier   (offset_a[SECOND_COPY[index]][SECOND_AXIS[index]]),
+      .multiplicand (offset_a[FIRST_COPY[2*index +: 2]][FIRST_AXIS[2*index +: 2]]),
+      .multiplier   (offset_a[SECOND_COPY[2*index +: 2]][SECOND_AXIS[2*index +: 2]]),
       .products     (partial_products[index][(index < AXES ? 66 : 144) - 1:0])
     );
   end
 
   always_comb begin
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_words[index] = multiply(partial_products[index], offset_a[0][FIRST_AXIS[index]], index < AXES);
+      product_words[index] = multiply(partial_products[index], offset_a[0][FIRST_AXIS[2*index +: 2]], index < AXES);
+    end
+  end
+
+  for (genvar index = 0; index < PRODUCTS; index++) begin : g_stage_b
+    always_ff @(posedge gated_clk) begin
+      product_save_b[index] <= product_words[index][58:32];
+      product_carry_b[index] <= product_words[index][26:0];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int index = 0; index < PRODUCTS; index++) begin
-      product_save_b[index] <= product_words[index][58:32];
-      product_carry_b[index] <= product_words[index][26:0];
-    end
     offset_b <= offset_a[0];
     seq_b <= seq_a;
   end
@@ -253,18 +256,17 @@ module sne_cov_lane (
   // already be in stage B.
   // The adds are written as prefix adders, because a plain 27-bit carry chain
   // after the operand selection does not fit one cycle at SS.
-  always_comb begin
-    for (int axis = 0; axis < AXES; axis++) begin
-      offset_keep[axis] = {{8{!clear_copies[21 + axis]}}, {8{!clear_copies[axis]}}};
-      offset_take[axis] = {16{valid_copies[axis]}};
-      offset_extended[axis] = {{4{offset_b[axis][11]}}, offset_b[axis]};
-    end
-    for (int index = 0; index < PRODUCTS; index++) begin
-      for (int third = 0; third < 3; third++) begin
-        product_keep[index][9*third +: 9] = {9{!clear_copies[3 + 3 * index + third]}};
-        save_take[index][9*third +: 9] = {9{valid_copies[3 + 6 * index + third]}};
-        carry_take[index][9*third +: 9] = {9{valid_copies[6 + 6 * index + third]}};
-      end
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_offset_enable
+    assign offset_keep[axis] = {{8{!clear_copies[21 + axis]}}, {8{!clear_copies[axis]}}};
+    assign offset_take[axis] = {16{valid_copies[axis]}};
+    assign offset_extended[axis] = {{4{offset_b[axis][11]}}, offset_b[axis]};
+  end
+
+  for (genvar index = 0; index < PRODUCTS; index++) begin : g_product_enable
+    for (genvar third = 0; third < 3; third++) begin : g_third
+      assign product_keep[index][9*third +: 9] = {9{!clear_copies[3 + 3 * index + third]}};
+      assign save_take[index][9*third +: 9] = {9{valid_copies[3 + 6 * index + third]}};
+      assign carry_take[index][9*third +: 9] = {9{valid_copies[6 + 6 * index + third]}};
     end
   end
 
@@ -291,9 +293,9 @@ module sne_cov_lane (
     end
     for (int index = 0; index < PRODUCTS; index++) begin
       product_save_next[index] = product_base[index] ^ product_save_term[index] ^ product_carry_term[index];
-      product_carry_next[index] = {(product_base[index][25:0] & product_save_term[index][25:0])
-                                 | (product_base[index][25:0] & product_carry_term[index][25:0])
-                                 | (product_save_term[index][25:0] & product_carry_term[index][25:0]), 1'b0};
+      product_carry_next[index] = {(26'(product_base[index]) & 26'(product_save_term[index]))
+                                 | (26'(product_base[index]) & 26'(product_carry_term[index]))
+                                 | (26'(product_save_term[index]) & 26'(product_carry_term[index])), 1'b0};
       product_next[index] = prefix_sum({5'd0, product_save_next[index]}, {5'd0, product_carry_next[index]});
     end
   end
@@ -301,10 +303,10 @@ module sne_cov_lane (
   always_ff @(posedge gated_clk) begin
     count <= (clear_copies[24] ? 5'd0 : count) + {4'd0, valid_copies[39]};
     for (int axis = 0; axis < AXES; axis++) begin
-      offset_sum[axis] <= offset_next[axis][15:0];
+      offset_sum[axis] <= 16'(offset_next[axis]);
     end
     for (int index = 0; index < PRODUCTS; index++) begin
-      product_sum[index] <= product_next[index][26:0];
+      product_sum[index] <= 27'(product_next[index]);
     end
     sum_seq <= seq_b;
   end

@@ -63,12 +63,12 @@ module sne_matrix_former #(
       end
     end
     for (int group = 0; group < 4; group++) begin
-      first_level[2*group +: 2] = compress(rows[4*group], rows[4*group+1], rows[4*group+2], rows[4*group+3],
-                                           {1'b0, group == 0 ? correction : 1'b0});
+      {first_level[2*group + 1], first_level[2*group]} = compress(rows[4*group], rows[4*group+1], rows[4*group+2],
+                                                                  rows[4*group+3], {1'b0, group == 0 ? correction : 1'b0});
     end
     for (int group = 0; group < 2; group++) begin
-      second_level[2*group +: 2] = compress(first_level[4*group], first_level[4*group+1],
-                                            first_level[4*group+2], first_level[4*group+3], 2'b00);
+      {second_level[2*group + 1], second_level[2*group]} = compress(first_level[4*group], first_level[4*group+1],
+                                                                    first_level[4*group+2], first_level[4*group+3], 2'b00);
     end
     return compress(second_level[0], second_level[1], second_level[2], second_level[3], 2'b00);
   endfunction
@@ -144,6 +144,8 @@ module sne_matrix_former #(
   logic [1:0][31:0] difference_carry;
   logic [1:0][31:0] difference;
   logic [1:0][31:0] negated_difference;
+  logic [1:0] difference_negative;
+  logic [1:0][30:0] difference_magnitude;
 
   logic entry_ready;
   logic [ENTRIES-1:0][30:0] magnitude;
@@ -168,7 +170,13 @@ module sne_matrix_former #(
   logic [2:0][ENTRIES-1:0][17:0] rounded_down;
   logic [2:0][ENTRIES-1:0][15:0] rounded;
 
+  logic [LANES*AXES-1:0][15:0] lane_offset_list;
+  logic [LANES*ENTRIES-1:0][26:0] lane_product_list;
+
   // Add lane totals
+  assign lane_offset_list = lane_offsets;
+  assign lane_product_list = lane_products;
+
   always_comb begin
     total_count = '0;
     total_offsets = '0;
@@ -176,10 +184,10 @@ module sne_matrix_former #(
     for (int lane = 0; lane < LANES; lane++) begin
       total_count = total_count + lane_count[lane];
       for (int axis = 0; axis < AXES; axis++) begin
-        total_offsets[axis] = 16'(prefix_sum({16'd0, total_offsets[axis]}, {16'd0, lane_offsets[lane][axis]}, 1'b0));
+        total_offsets[axis] = 16'(prefix_sum({16'd0, total_offsets[axis]}, {16'd0, lane_offset_list[AXES*lane + axis]}, 1'b0));
       end
       for (int index = 0; index < ENTRIES; index++) begin
-        total_products[index] = 27'(prefix_sum({5'd0, total_products[index]}, {5'd0, lane_products[lane][index]}, 1'b0));
+        total_products[index] = 27'(prefix_sum({5'd0, total_products[index]}, {5'd0, lane_product_list[ENTRIES*lane + index]}, 1'b0));
       end
     end
   end
@@ -293,24 +301,31 @@ module sne_matrix_former #(
       slot_seq[0] <= lane_seq;
     end else begin
       for (int index = 0; index < 3; index++) begin
-        slot_products[0][2*index +: 2] <= slot_products[0][(2*index + 2) % ENTRIES +: 2];
-      end
-    end
-    for (int axis = 0; axis < AXES; axis++) begin
-      for (int half = 0; half < 2; half++) begin
-        if (!hold_copies[2 * axis + half])
-          waiting_offsets[axis][8*half +: 8] <= total_offsets[axis][8*half +: 8];
-      end
-    end
-    for (int index = 0; index < ENTRIES; index++) begin
-      for (int third = 0; third < 3; third++) begin
-        if (!hold_copies[2 * AXES + 3 * index + third])
-          slot_products[1][index][9*third +: 9] <= total_products[index][9*third +: 9];
+        {slot_products[0][2*index + 1], slot_products[0][2*index]} <=
+            {slot_products[0][(2*index + 2) % ENTRIES + 1], slot_products[0][(2*index + 2) % ENTRIES]};
       end
     end
     if (!hold_copies[HOLD_COPIES - 1]) begin
       waiting_count <= total_count;
       slot_seq[1] <= lane_seq;
+    end
+  end
+
+  for (genvar axis = 0; axis < AXES; axis++) begin : g_wait_offset
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      always_ff @(posedge clk) begin
+        if (!hold_copies[2 * axis + half])
+          waiting_offsets[axis][8*half +: 8] <= total_offsets[axis][8*half +: 8];
+      end
+    end
+  end
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_wait_product
+    for (genvar third = 0; third < 3; third++) begin : g_third
+      always_ff @(posedge clk) begin
+        if (!hold_copies[2 * AXES + 3 * index + third])
+          slot_products[1][index][9*third +: 9] <= total_products[index][9*third +: 9];
+      end
     end
   end
 
@@ -339,8 +354,8 @@ module sne_matrix_former #(
 
   // The product registers load at every edge, because product_valid marks the
   // edges that carry a group.
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
+  for (genvar pair = 0; pair < 2; pair++) begin : g_product
+    always_ff @(posedge clk) begin
       {count_save[pair], count_carry[pair]} <=
           multiply({{5{product_operand[pair][26]}}, product_operand[pair]},
                    {{5{product_operand[pair][26]}}, product_operand[pair]},
@@ -350,6 +365,9 @@ module sne_matrix_former #(
                    {{16{head_factors[1][pair][0][15]}}, head_factors[1][pair][0]},
                    head_factors[0][pair][1], head_factors[1][pair][1], head_signs[pair], 16, 1'b1);
     end
+  end
+
+  always_ff @(posedge clk) begin
     product_group <= group;
     product_seq <= slot_seq[0];
     product_degenerate <= (count_copies[0] < 5'd3);
@@ -370,11 +388,11 @@ module sne_matrix_former #(
   // of a 32-bit add does not fit one core_clk cycle at the SS corner. The
   // negation adds both inverted words and two. Bit 0 of the carry word is always
   // one, so its inverse is replaced by a one and the other one enters as carry.
-  always_comb begin
-    for (int pair = 0; pair < 2; pair++) begin
-      difference[pair] = prefix_sum(difference_save[pair], difference_carry[pair], 1'b0);
-      negated_difference[pair] = prefix_sum(~difference_save[pair], {~difference_carry[pair][31:1], 1'b1}, 1'b1);
-    end
+  for (genvar pair = 0; pair < 2; pair++) begin : g_difference
+    assign difference[pair] = prefix_sum(difference_save[pair], difference_carry[pair], 1'b0);
+    assign negated_difference[pair] = prefix_sum(~difference_save[pair], {~difference_carry[pair][31:1], 1'b1}, 1'b1);
+    assign difference_negative[pair] = difference[pair][31];
+    assign difference_magnitude[pair] = difference[pair][31] ? negated_difference[pair][30:0] : difference[pair][30:0];
   end
 
   always_ff @(posedge clk) begin
@@ -388,8 +406,8 @@ module sne_matrix_former #(
   always_ff @(posedge clk) begin
     if (product_valid) begin
       for (int pair = 0; pair < 2; pair++) begin
-        magnitude[2*product_group+pair] <= difference[pair][31] ? negated_difference[pair][30:0] : difference[pair][30:0];
-        negative[2*product_group+pair] <= difference[pair][31];
+        magnitude[2*product_group+pair] <= difference_magnitude[pair];
+        negative[2*product_group+pair] <= difference_negative[pair];
       end
     end
     entry_seq <= product_seq;
@@ -469,15 +487,13 @@ module sne_matrix_former #(
   // the last step before the holding buffer. A negative entry is formed as the
   // inverse of (magnitude - 1), which needs one decrement instead of an
   // increment and a negation.
-  always_comb begin
-    for (int extra = 0; extra < 3; extra++) begin
-      for (int index = 0; index < ENTRIES; index++) begin
-        rounding_input[extra][index] = shifted[extra][index] >> extra;
-        rounded_up[extra][index] = rounding_input[extra][index] + 17'd1;
-        rounded_down[extra][index] = {1'b0, rounding_input[extra][index]} - 18'd1;
-        rounded[extra][index][7:0] = negative_copies[2*extra][index] ? ~rounded_down[extra][index][8:1] : rounded_up[extra][index][8:1];
-        rounded[extra][index][15:8] = negative_copies[2*extra+1][index] ? ~rounded_down[extra][index][16:9] : rounded_up[extra][index][16:9];
-      end
+  for (genvar extra = 0; extra < 3; extra++) begin : g_round
+    for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+      assign rounding_input[extra][index] = shifted[extra][index] >> extra;
+      assign rounded_up[extra][index] = rounding_input[extra][index] + 17'd1;
+      assign rounded_down[extra][index] = {1'b0, rounding_input[extra][index]} - 18'd1;
+      assign rounded[extra][index][7:0] = negative_copies[2*extra][index] ? ~rounded_down[extra][index][8:1] : rounded_up[extra][index][8:1];
+      assign rounded[extra][index][15:8] = negative_copies[2*extra+1][index] ? ~rounded_down[extra][index][16:9] : rounded_up[extra][index][16:9];
     end
   end
 

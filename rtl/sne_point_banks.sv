@@ -55,6 +55,7 @@ module sne_point_banks #(
   logic                    array_close;
   logic [3:0]              array_seq;
   logic [1:0][47:0]        point_store;
+  logic [SELECT_COPIES-1:0][7:0][SLICE_BITS-1:0] bank_slices;
 
   // Bank registers beside each macro
   // The read requests cross the floorplan in a full cycle, so the address and
@@ -187,9 +188,9 @@ module sne_point_banks #(
     .q   (store_write)
   );
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < STORE_COPIES; slice++) begin
-      for (int entry = 0; entry < 2; entry++) begin
+  for (genvar slice = 0; slice < STORE_COPIES; slice++) begin : g_store
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      always_ff @(posedge clk) begin
         if (store_write[slice][entry])
           point_store[entry][STORE_BITS*slice +: STORE_BITS] <= query_point[STORE_BITS*slice +: STORE_BITS];
       end
@@ -209,17 +210,28 @@ module sne_point_banks #(
 
   always_ff @(posedge clk) begin
     beat_seq <= array_seq;
-    for (int slice = 0; slice < SELECT_COPIES; slice++)
-      beat_query[SLICE_BITS*slice +: SLICE_BITS] <= point_store[parity_copies[slice]][SLICE_BITS*slice +: SLICE_BITS];
+  end
+
+  for (genvar slice = 0; slice < SELECT_COPIES; slice++) begin : g_query_slice
+    always_ff @(posedge clk) begin
+      beat_query[SLICE_BITS*slice +: SLICE_BITS] <= parity_copies[slice] ? point_store[1][SLICE_BITS*slice +: SLICE_BITS]
+                                                                         : point_store[0][SLICE_BITS*slice +: SLICE_BITS];
+    end
+  end
+
+  for (genvar slice = 0; slice < SELECT_COPIES; slice++) begin : g_bank_slice
+    for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+      assign bank_slices[slice][bank] = bank_rdata[bank][SLICE_BITS*slice +: SLICE_BITS];
+    end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_crossbar
-    always_ff @(posedge clk) begin
-      for (int slice = 0; slice < SELECT_COPIES; slice++) begin
+    for (genvar slice = 0; slice < SELECT_COPIES; slice++) begin : g_slice
+      always_ff @(posedge clk) begin
         logic [SLICE_BITS-1:0] word;
         word = array_select[lane][slice][8] ? array_point[lane][SLICE_BITS*slice +: SLICE_BITS] : '0;
         for (int bank = 0; bank < 8; bank++)
-          word = word | (array_select[lane][slice][bank] ? bank_rdata[bank][SLICE_BITS*slice +: SLICE_BITS] : '0);
+          word = word | (array_select[lane][slice][bank] ? bank_slices[slice][bank] : '0);
         beat_point[lane][SLICE_BITS*slice +: SLICE_BITS] <= word;
       end
     end

@@ -409,7 +409,9 @@ module tb_periph #(
       end
 
       // Drop responses at the first reset edge
+      // CONTROL.INTAKE_EN is set by the raw reset, one edge before the others.
       if (!axi_aresetn) begin
+        model_control = 1'b1;
         read_expected.delete();
         responses_pending = 0;
         read_taken_index = -10;
@@ -1033,6 +1035,7 @@ module tb_periph #(
     axi_wvalid = 1'b0;
     axi_arvalid = 1'b0;
     expect_equal("origin after R0", origin, 48'h89AB_0123_4567);
+    expect_equal("intake_enable after R0", intake_enable, 1);
     cfg_cycles(1);
     expect_equal("origin after R0 + 1", origin, 48'h0);
     expect_equal("intake_enable after R0 + 1", intake_enable, 1);
