@@ -69,7 +69,10 @@ Pin order
 
 Every port is placed by ``flow/pins.tcl`` in the order below. Pins are spread
 evenly along their span and alternate between the two layers that are listed,
-starting with the first. The query and point write pins sit just inside the
+starting with the first. On the horizontal edges the pins use vertical layers,
+so they are spread over the stretches between the M9 strap columns only, with
+0.4 um to spare on each side, because the via stack of each strap column
+blocks every vertical track under it. The query and point write pins sit just inside the
 L, with their outer edge on the notch boundary.
 
 =======================  ==========  ======================  ==========================================
@@ -112,8 +115,22 @@ between them. The constraints allow 25 ps of skew between the two clock ports
 in both directions, so the chip must deliver the two clocks to
 ``core_clk`` and ``cfg_clk`` within 25 ps of each other at both corners.
 
-Both clock pins are on the bottom edge, 1.1 um apart. The clock trees of the
-block start at these pins.
+Both clock pins are on the bottom edge. The clock trees of the block start at
+these pins and are built by the flow as follows:
+
+* the tree builder makes one tree for the ``core_clk`` registers, one for the
+  ``cfg_clk`` registers and one below the covariance lane's clock gate,
+* each bank's clock gate is then moved onto the nearest leaf buffer of the
+  ``core_clk`` register tree and sized to ICGx4, so the bank clock follows the
+  registers by the delay of its gate,
+* buffers are added in front of the ``cfg_clk`` root until the mean arrival of
+  its registers matches that of the ``core_clk`` registers at SS, because the
+  two clocks are timed together.
+
+``scripts/report_clock_tree.tcl`` reports the insertion delay and skew of
+both clocks and of the bank clock pins at both corners. It fails when the
+skew of a clock exceeds 89 ps, when the two means differ by more than 44 ps
+or when a bank clock pin is more than 89 ps from the register mean.
 
 Resets
 ------
@@ -148,6 +165,12 @@ by flop count. ``core_clk`` takes the first chains and ``cfg_clk`` the last,
 at least one. The SDFH cell has only an inverted output, so the data inverts
 at every stage along a chain. In shift mode both clock ports run at 5.0 ns
 with ``scan_en`` held at 1.
+
+``tests/run_scan_flush.sh`` traces the chains in a gate-level netlist (length,
+clock and inversion parity of each) and shifts a random stream through all of
+them in Icarus. Each ``scan_out`` must repeat its ``scan_in`` after exactly
+the chain's length with the traced parity. With ``--self-test`` it breaks two
+chains in a copy of the netlist and must then fail on exactly those chains.
 
 Power
 -----
