@@ -72,7 +72,9 @@ evenly along their span and alternate between the two layers that are listed,
 starting with the first. On the horizontal edges the pins use vertical layers,
 so they are spread over the stretches between the M9 strap columns only, with
 0.4 um to spare on each side, because the via stack of each strap column
-blocks every vertical track under it. The query and point write pins sit just inside the
+blocks every vertical track under it. M7 is kept off these edges, because the
+detailed router found no way out of some M7 pins, which as the top routing
+layer have no layer above them to leave by. The query and point write pins sit just inside the
 L, with their outer edge on the notch boundary.
 
 =======================  ==========  ======================  ==========================================
@@ -80,12 +82,12 @@ edge                     layers      span                    order
 =======================  ==========  ======================  ==========================================
 notch, vertical inner    M4, M6      whole edge, upward      ``qry_valid``, ``qry_ready``,
 edge                                 from the inner corner   ``qry_data[0]`` to ``qry_data[255]``
-notch, horizontal        M5, M7      whole edge, rightward   ``pw_valid``, ``pw_ready``,
+notch, horizontal        M5, M3      whole edge, rightward   ``pw_valid``, ``pw_ready``,
 inner edge                           from the inner corner   ``pw_slot[0]`` to ``pw_slot[10]``,
                                                              ``pw_point[0]`` to ``pw_point[47]``
 left edge                M4, M6      40 um about the         ``nrm_valid``, ``nrm_ready``,
                                      middle, upward          ``nrm_data[0]`` to ``nrm_data[63]``
-bottom edge, left of     M5, M7      from 8 um to the        ``scan_in[0]`` to ``scan_in[7]``,
+bottom edge, left of     M5, M3      from 8 um to the        ``scan_in[0]`` to ``scan_in[7]``,
 the banks                            banks, rightward        ``scan_out[0]`` to ``scan_out[7]``,
                                                              ``scan_en``, ``axi_aresetn``,
                                                              AXI write address, write data, write

@@ -405,6 +405,6 @@ bottom edge, left of the banks    AXI4-Lite slave, clock, reset and scan pins
 Banks are placed as mirrored pairs whose pin edges face a shared channel that
 opens toward the crossbar, with a keep-out for the input hold buffers. Query
 pins are on the notch's vertical inner edge (M4 and M6), point write pins on
-its horizontal inner edge (M5 and M7), normal pins on the left edge and AXI
+its horizontal inner edge (M5 and M3), normal pins on the left edge and AXI
 pins on the bottom edge, in the order of the pin-order table in the integration
 notes. Signals route on M2 to M7 and power straps are on M8 and M9 only.

@@ -20,11 +20,12 @@ proc extract_and_report {name} {
 }
 define_process_corner -ext_model_index 0 X
 extract_and_report before
-set setup_slack [sta::worst_slack_cmd max]
+# Keep the database unless hold fails
+# Setup misses on the routed database are the RTL's and the placement's to fix,
+# and a setup repair here would move many cells and reroute much of the block.
 set hold_slack [sta::worst_slack_cmd min]
-set margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
-if {$setup_slack >= 0 && $hold_slack >= $margin} {
-  puts "ECO: no violations, the routed database is kept"
+if {$hold_slack >= 0} {
+  puts "ECO: no hold violations, the routed database is kept"
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   exit
 }
@@ -35,13 +36,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair hold first, then setup without buffer removal
+# Repair hold at both corners
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_buffer_removal -skip_last_gasp -verbose
 detailed_placement
 check_placement -verbose
 

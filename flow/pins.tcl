@@ -108,7 +108,7 @@ proc place_edge {pins layers side start end fixed} {
 place_edge $query_pins {M4 M6} right [expr {$::notch_y0 + 1.0}] [expr {$::die_y1 - 1.0}] $::notch_x0
 
 # Point write pins on the notch's horizontal inner edge
-place_edge $write_pins {M5 M7} top [expr {$::notch_x0 + 1.0}] [expr {$::die_x1 - 1.0}] $::notch_y0
+place_edge $write_pins {M5 M3} top [expr {$::notch_x0 + 1.0}] [expr {$::die_x1 - 1.0}] $::notch_y0
 
 # Normal pins on the left edge, centred on its height
 set normal_span 40.0
@@ -117,7 +117,7 @@ place_edge $normal_pins {M4 M6} left [expr {$normal_middle - $normal_span / 2}] 
   [expr {$normal_middle + $normal_span / 2}] $::die_x0
 
 # AXI, clock, reset and scan pins on the bottom edge, left of the banks
-place_edge $bottom_pins {M5 M7} bottom 8.0 [expr {$::lower_row_x0 - 8.0}] $::die_y0
+place_edge $bottom_pins {M5 M3} bottom 8.0 [expr {$::lower_row_x0 - 8.0}] $::die_y0
 
 # Check that no port is left unplaced
 set unplaced 0

@@ -25,7 +25,7 @@ RAIL_LAYERS = ("M1", "M2")
 
 PIN_RULES = (
     ("qry_*", "notch_vertical", ("M4", "M6")),
-    ("pw_*", "notch_horizontal", ("M5", "M7")),
+    ("pw_*", "notch_horizontal", ("M5", "M3")),
     ("nrm_*", "left", None),
     ("axi_*", "bottom", None),
     ("core_clk", "bottom", None),

@@ -139,7 +139,7 @@ def main():
     for index, name in enumerate(["pw_valid", "pw_slot[0]", "pw_ready"]):
         _, terminal = port(name, "OUTPUT" if name == "pw_ready" else "INPUT")
         x = notch_x + 5.0 + index
-        layer = "M4" if fault == "pin_side" and name == "pw_valid" else ("M5" if index % 2 == 0 else "M7")
+        layer = "M4" if fault == "pin_side" and name == "pw_valid" else ("M5" if index % 2 == 0 else "M3")
         pin(terminal, layer, (x, notch_y - 0.1, x + 0.05, notch_y))
     for index, name in enumerate(["nrm_valid", "nrm_ready", "nrm_data[0]"]):
         _, terminal = port(name, "INPUT" if name == "nrm_ready" else "OUTPUT")
