@@ -44,6 +44,7 @@ module sne_rotation_engine (
   logic [5:1]        middle_negative;
   logic [4:0][3:0]   vector_sign;
   logic [1:0]        last_sign;
+  logic [5:0][3:0]   x_top;
   logic [7:0][11:0]  direction;
 
   // Rotators and carried values
@@ -61,7 +62,7 @@ module sne_rotation_engine (
   // Ring return, ordered by the roles of the next pass
   logic [5:0][21:0]      ring_matrix;
   logic [2:0][2:0][23:0] ring_vectors;
-  logic [30:0]           returning;
+  logic [34:0]           returning;
   logic                  returning_now;
   logic [29:0][1:0]      pair_code;
 
@@ -73,21 +74,30 @@ module sne_rotation_engine (
   end
 
   // Select the entry or the returning slot
-  // Each field half takes its own copy of the select to keep every copy within 24 loads.
+  // Each select copy covers at most 11 bits to keep every copy within 24 loads. The
+  // quarters of a_pp and a_qq have copies of their own, because synthesis folds the
+  // select into the stage 0 adders and gives each bit two to three loads.
   logic [5:0][21:0]      start_matrix;
   logic [2:0][2:0][23:0] start_vectors;
 
-  for (genvar field = 0; field < 6; field++) begin : g_start_matrix
-    assign start_matrix[field][10:0] = returning[2 * field] ? ring_matrix[field][10:0] : entry_scaled[field][10:0];
-    assign start_matrix[field][21:11] = returning[2 * field + 1] ? ring_matrix[field][21:11] : entry_scaled[field][21:11];
+  for (genvar field = 0; field < 2; field++) begin : g_start_diagonal
+    assign start_matrix[field][5:0] = returning[4 * field] ? ring_matrix[field][5:0] : entry_scaled[field][5:0];
+    assign start_matrix[field][10:6] = returning[4 * field + 1] ? ring_matrix[field][10:6] : entry_scaled[field][10:6];
+    assign start_matrix[field][16:11] = returning[4 * field + 2] ? ring_matrix[field][16:11] : entry_scaled[field][16:11];
+    assign start_matrix[field][21:17] = returning[4 * field + 3] ? ring_matrix[field][21:17] : entry_scaled[field][21:17];
+  end
+
+  for (genvar field = 2; field < 6; field++) begin : g_start_matrix
+    assign start_matrix[field][10:0] = returning[2 * field + 4] ? ring_matrix[field][10:0] : entry_scaled[field][10:0];
+    assign start_matrix[field][21:11] = returning[2 * field + 5] ? ring_matrix[field][21:11] : entry_scaled[field][21:11];
   end
 
   for (genvar row = 0; row < 3; row++) begin : g_start_row
     for (genvar role = 0; role < 3; role++) begin : g_start_role
       localparam int FIELD = 6 + 3 * row + role;
       localparam logic [23:0] IDENTITY = row == role ? ONE : 24'd0;
-      assign start_vectors[row][role][11:0] = returning[2 * FIELD] ? ring_vectors[row][role][11:0] : IDENTITY[11:0];
-      assign start_vectors[row][role][23:12] = returning[2 * FIELD + 1] ? ring_vectors[row][role][23:12] : IDENTITY[23:12];
+      assign start_vectors[row][role][11:0] = returning[2 * FIELD + 4] ? ring_vectors[row][role][11:0] : IDENTITY[11:0];
+      assign start_vectors[row][role][23:12] = returning[2 * FIELD + 5] ? ring_vectors[row][role][23:12] : IDENTITY[23:12];
     end
   end
 
@@ -125,11 +135,14 @@ module sne_rotation_engine (
       .q  (vector_sign[0])
   );
 
+  assign x_top[0] = {4{~vector_x[0][24]}};
+
   // Stages 1 to 5: two doubled steps each
   for (genvar stage = 1; stage <= 5; stage++) begin : g_vector_stage
     sne_vector_step #(.SHIFT(2 * stage - 1)) u_steps (
         .x              (~vector_x[stage - 1]),
         .y              (~vector_y[stage - 1]),
+        .x_top          (x_top[stage - 1]),
         .negative_x     (vector_sign[stage - 1][1:0]),
         .negative_y     (vector_sign[stage - 1][3:2]),
         .middle_negative(middle_negative[stage]),
@@ -150,6 +163,23 @@ module sne_rotation_engine (
           .q  (last_sign)
       );
     end
+
+    // Copy the top bit of x
+    // From stage 2 on, the next step repeats the top bit of x in 16 to 28 places of its
+    // shifted terms. Three copies share these loads with the register.
+    if (stage < 2) begin : g_top
+      assign x_top[stage] = {4{~vector_x[stage][24]}};
+    end else begin : g_top_copies
+      logic [2:0] x_copies;
+
+      sne_fanout_copies #(.WIDTH(1), .COPIES(3)) u_top (
+          .clk(clk),
+          .d  ({3{vector_x_inverted[stage][24]}}),
+          .q  (x_copies)
+      );
+
+      assign x_top[stage] = {~x_copies, ~vector_x[stage][24]};
+    end
   end
 
   // Stage 6: last doubled step, x only
@@ -159,6 +189,7 @@ module sne_rotation_engine (
   sne_vector_step #(.SHIFT(11), .PAIRED(1'b0)) u_last_step (
       .x              (~vector_x[5]),
       .y              (~vector_y[5]),
+      .x_top          (x_top[5]),
       .negative_x     (last_sign),
       .negative_y     (last_sign),
       .middle_negative(unused_sign),
@@ -219,15 +250,16 @@ module sne_rotation_engine (
   end
 
   // Copy the pair code for the write-back
+  // The code is decoded with comparisons instead of a case table. Synthesis turns a
+  // table into a ROM, moves the stage 8 pass register behind it and leaves one flop
+  // to drive all 30 copies.
+  logic       first_pair;
+  logic       second_pair;
   logic [1:0] code_next;
 
-  always_comb begin
-    unique case (stage_pass[8])
-      4'd0, 4'd3, 4'd6, 4'd9:  code_next = 2'd0;
-      4'd1, 4'd4, 4'd7, 4'd10: code_next = 2'd1;
-      default:                 code_next = 2'd2;
-    endcase
-  end
+  assign first_pair = stage_pass[8] == 4'd0 || stage_pass[8] == 4'd3 || stage_pass[8] == 4'd6 || stage_pass[8] == 4'd9;
+  assign second_pair = stage_pass[8] == 4'd1 || stage_pass[8] == 4'd4 || stage_pass[8] == 4'd7 || stage_pass[8] == 4'd10;
+  assign code_next = first_pair ? 2'd0 : second_pair ? 2'd1 : 2'd2;
 
   sne_fanout_copies #(.WIDTH(2), .COPIES(30)) u_pair_code (
       .clk(clk),
@@ -235,12 +267,20 @@ module sne_rotation_engine (
       .q  (pair_code)
   );
 
+  // Stage 9: idle column gain
+  // The product with K is taken in stage 9, where the idle column is only carried, to
+  // leave stage 10 the write-back select alone.
+  logic [2:0][39:0] idle_product;
+
+  for (genvar row = 0; row < 3; row++) begin : g_idle
+    assign idle_product[row] = 40'({~idle_column[8][row][23], idle_column[8][row][22:0]}) * 40'(CK) + CK_OFFSET;
+  end
+
   // Stage 10: gain corrections
   logic [39:0]      pr_product;
   logic [39:0]      qr_product;
   logic [21:0]      a_pr_new;
   logic [21:0]      a_qr_new;
-  logic [2:0][39:0] idle_product;
   logic [2:0][23:0] idle_new;
 
   assign pr_product = times_cik(40'({rotator_u[9][0][23], ~rotator_u[9][0][22:0]})) + CIK_OFFSET;
@@ -248,9 +288,8 @@ module sne_rotation_engine (
   assign a_pr_new = pr_product[37:16];
   assign a_qr_new = qr_product[37:16];
 
-  for (genvar row = 0; row < 3; row++) begin : g_idle
-    assign idle_product[row] = 40'({idle_column[9][row][23], ~idle_column[9][row][22:0]}) * 40'(CK) + CK_OFFSET;
-    assign idle_new[row] = idle_product[row][39:16];
+  for (genvar row = 0; row < 3; row++) begin : g_idle_new
+    assign idle_new[row] = ~idle_column[9][row];
   end
 
   // Write back in the roles of the next pass
@@ -259,35 +298,34 @@ module sne_rotation_engine (
 
   for (genvar half = 0; half < 2; half++) begin : g_write_back
     localparam int A_LOW = 11 * half;
-    localparam int V_LOW = 12 * half;
+    localparam int A_HIGH = A_LOW + 10;
 
-    always_comb begin
-      matrix_next[0][A_LOW +: 11] = pair_code[half] == 2'd0 ? new_pp[9][A_LOW +: 11] : ~idle_diagonal[9][A_LOW +: 11];
-      unique case (pair_code[2 + half])
-        2'd0:    matrix_next[1][A_LOW +: 11] = ~idle_diagonal[9][A_LOW +: 11];
-        2'd1:    matrix_next[1][A_LOW +: 11] = new_qq[9][A_LOW +: 11];
-        default: matrix_next[1][A_LOW +: 11] = new_pp[9][A_LOW +: 11];
-      endcase
-      matrix_next[2][A_LOW +: 11] = pair_code[4 + half] == 2'd1 ? new_pp[9][A_LOW +: 11] : new_qq[9][A_LOW +: 11];
-      matrix_next[3][A_LOW +: 11] = pair_code[6 + half] == 2'd1 ? a_qr_new[A_LOW +: 11] : a_pr_new[A_LOW +: 11];
-      unique case (pair_code[8 + half])
-        2'd0:    matrix_next[4][A_LOW +: 11] = 11'd0;
-        2'd1:    matrix_next[4][A_LOW +: 11] = a_pr_new[A_LOW +: 11];
-        default: matrix_next[4][A_LOW +: 11] = a_qr_new[A_LOW +: 11];
-      endcase
-      matrix_next[5][A_LOW +: 11] = pair_code[10 + half] == 2'd0 ? a_qr_new[A_LOW +: 11] : 11'd0;
+    assign matrix_next[0][A_HIGH:A_LOW] = pair_code[half] == 2'd0 ? new_pp[9][A_HIGH:A_LOW] : ~idle_diagonal[9][A_HIGH:A_LOW];
+    assign matrix_next[1][A_HIGH:A_LOW] = pair_code[2 + half] == 2'd0 ? ~idle_diagonal[9][A_HIGH:A_LOW] :
+                                          pair_code[2 + half] == 2'd1 ? new_qq[9][A_HIGH:A_LOW] : new_pp[9][A_HIGH:A_LOW];
+    assign matrix_next[2][A_HIGH:A_LOW] = pair_code[4 + half] == 2'd1 ? new_pp[9][A_HIGH:A_LOW] : new_qq[9][A_HIGH:A_LOW];
+    assign matrix_next[3][A_HIGH:A_LOW] = pair_code[6 + half] == 2'd1 ? a_qr_new[A_HIGH:A_LOW] : a_pr_new[A_HIGH:A_LOW];
+    assign matrix_next[4][A_HIGH:A_LOW] = pair_code[8 + half] == 2'd0 ? 11'd0 :
+                                          pair_code[8 + half] == 2'd1 ? a_pr_new[A_HIGH:A_LOW] : a_qr_new[A_HIGH:A_LOW];
+    assign matrix_next[5][A_HIGH:A_LOW] = pair_code[10 + half] == 2'd0 ? a_qr_new[A_HIGH:A_LOW] : 11'd0;
 
-      for (int row = 0; row < 3; row++) begin
-        vectors_next[row][0][V_LOW +: 12] = pair_code[2 * (6 + 3 * row) + half] == 2'd0 ?
-            ~rotator_u[9][row + 1][V_LOW +: 12] : idle_new[row][V_LOW +: 12];
-        unique case (pair_code[2 * (7 + 3 * row) + half])
-          2'd0:    vectors_next[row][1][V_LOW +: 12] = idle_new[row][V_LOW +: 12];
-          2'd1:    vectors_next[row][1][V_LOW +: 12] = ~rotator_w[9][row + 1][V_LOW +: 12];
-          default: vectors_next[row][1][V_LOW +: 12] = ~rotator_u[9][row + 1][V_LOW +: 12];
-        endcase
-        vectors_next[row][2][V_LOW +: 12] = pair_code[2 * (8 + 3 * row) + half] == 2'd1 ?
-            ~rotator_u[9][row + 1][V_LOW +: 12] : ~rotator_w[9][row + 1][V_LOW +: 12];
-      end
+    for (genvar row = 0; row < 3; row++) begin : g_row
+      localparam int V_LOW = 12 * half;
+      localparam int V_HIGH = V_LOW + 11;
+      localparam int CODE = 2 * (6 + 3 * row) + half;
+
+      logic [11:0] u_value;
+      logic [11:0] w_value;
+      logic [11:0] idle_value;
+
+      assign u_value = ~rotator_u[9][row + 1][V_HIGH:V_LOW];
+      assign w_value = ~rotator_w[9][row + 1][V_HIGH:V_LOW];
+      assign idle_value = idle_new[row][V_HIGH:V_LOW];
+
+      assign vectors_next[row][0][V_HIGH:V_LOW] = pair_code[CODE] == 2'd0 ? u_value : idle_value;
+      assign vectors_next[row][1][V_HIGH:V_LOW] = pair_code[CODE + 2] == 2'd0 ? idle_value :
+                                                  pair_code[CODE + 2] == 2'd1 ? w_value : u_value;
+      assign vectors_next[row][2][V_HIGH:V_LOW] = pair_code[CODE + 4] == 2'd1 ? u_value : w_value;
     end
   end
 
@@ -297,9 +335,9 @@ module sne_rotation_engine (
   assign returning_next = stage_valid[LAST_STAGE - 1] && stage_pass[LAST_STAGE - 1] != LAST_PASS;
   assign returning_now = stage_valid[LAST_STAGE] && stage_pass[LAST_STAGE] != LAST_PASS;
 
-  sne_fanout_copies #(.WIDTH(1), .COPIES(31)) u_returning (
+  sne_fanout_copies #(.WIDTH(1), .COPIES(35)) u_returning (
       .clk(clk),
-      .d  ({31{returning_next}}),
+      .d  ({35{returning_next}}),
       .q  (returning)
   );
 
@@ -321,9 +359,9 @@ module sne_rotation_engine (
 
   // Advance slot control
   always_ff @(posedge clk) begin
-    stage_pass[0] <= returning[30] ? stage_pass[LAST_STAGE] + 4'd1 : 4'd0;
-    stage_seq[0] <= returning[30] ? stage_seq[LAST_STAGE] : entry_seq;
-    stage_degenerate[0] <= returning[30] ? stage_degenerate[LAST_STAGE] : entry_degenerate;
+    stage_pass[0] <= returning[34] ? stage_pass[LAST_STAGE] + 4'd1 : 4'd0;
+    stage_seq[0] <= returning[34] ? stage_seq[LAST_STAGE] : entry_seq;
+    stage_degenerate[0] <= returning[34] ? stage_degenerate[LAST_STAGE] : entry_degenerate;
     for (int stage = 1; stage <= LAST_STAGE; stage++) begin
       stage_pass[stage] <= stage_pass[stage - 1];
       stage_seq[stage] <= stage_seq[stage - 1];
@@ -349,25 +387,22 @@ module sne_rotation_engine (
   // Collect direction bits
   always_ff @(posedge clk) begin
     direction[0] <= {11'd0, pq_negative};
-    for (int stage = 1; stage <= 5; stage++) begin
-      direction[stage] <= direction[stage - 1];
-      direction[stage][2 * stage - 1] <= ~vector_y[stage - 1][24];
-      direction[stage][2 * stage] <= middle_negative[stage];
-    end
-    direction[6] <= direction[5];
-    direction[6][11] <= ~vector_y[5][24];
+    direction[6] <= {~vector_y[5][24], direction[5][10:0]};
     direction[7] <= direction[6];
+  end
+
+  for (genvar stage = 1; stage <= 5; stage++) begin : g_direction
+    always_ff @(posedge clk) begin
+      direction[stage] <= {direction[stage - 1][11:2 * stage + 1], middle_negative[stage], ~vector_y[stage - 1][24],
+                           direction[stage - 1][2 * stage - 2:0]};
+    end
   end
 
   // Load the rotator registers
   // Stages 1, 3 and 4 to 9 hold the complement, for the reason given at the vectoring registers.
   always_ff @(posedge clk) begin
-    rotator_u[0][0] <= {{2{start_matrix[4][21]}}, start_matrix[4]};
-    rotator_w[0][0] <= {{2{start_matrix[5][21]}}, start_matrix[5]};
-    for (int row = 0; row < 3; row++) begin
-      rotator_u[0][row + 1] <= start_vectors[row][0];
-      rotator_w[0][row + 1] <= start_vectors[row][1];
-    end
+    rotator_u[0] <= {start_vectors[2][0], start_vectors[1][0], start_vectors[0][0], {2{start_matrix[4][21]}}, start_matrix[4]};
+    rotator_w[0] <= {start_vectors[2][1], start_vectors[1][1], start_vectors[0][1], {2{start_matrix[5][21]}}, start_matrix[5]};
     rotator_u[1] <= ~rotator_u[0];
     rotator_w[1] <= ~rotator_w[0];
     rotator_u[2] <= ~rotator_u[1];
@@ -386,16 +421,17 @@ module sne_rotation_engine (
   always_ff @(posedge clk) begin
     half_sum[0] <= diagonal_sum[22:1];
     idle_diagonal[0] <= start_matrix[2];
-    for (int row = 0; row < 3; row++) begin
-      idle_column[0][row] <= start_vectors[row][2];
-    end
+    idle_column[0] <= {start_vectors[2][2], start_vectors[1][2], start_vectors[0][2]};
     for (int stage = 1; stage <= 6; stage++) begin
       half_sum[stage] <= ~half_sum[stage - 1];
     end
     for (int stage = 1; stage <= 9; stage++) begin
       idle_diagonal[stage] <= ~idle_diagonal[stage - 1];
+    end
+    for (int stage = 1; stage <= 8; stage++) begin
       idle_column[stage] <= ~idle_column[stage - 1];
     end
+    idle_column[9] <= ~{idle_product[2][39:16], idle_product[1][39:16], idle_product[0][39:16]};
     new_pp[7] <= pp_total[38:17];
     new_qq[7] <= qq_total[38:17];
     new_pp[8] <= ~new_pp[7];

@@ -10,6 +10,7 @@ module sne_vector_step #(
 ) (
     input  logic [24:0] x,
     input  logic [24:0] y,
+    input  logic [3:0]  x_top,
     input  logic [1:0]  negative_x,
     input  logic [1:0]  negative_y,
     output logic        middle_negative,
@@ -45,18 +46,48 @@ module sne_vector_step #(
     return prefix_sum(save, carry, ones[1]);
   endfunction
 
-  // Take the first step in the known direction
-  // A subtracted term is its complement plus one.
+  // Shift right with the sign bits taken from a fill word
+  function automatic logic [24:0] shift_down(input logic [24:0] value, input logic [24:0] fill, input int distance);
+    logic [24:0] kept;
+    kept = 25'h0FFFFFF >> distance;
+    return ((value >> distance) & kept) | (fill & ~kept);
+  endfunction
+
+  // Spread the direction copies over the bits
+  // Both direction inputs are copies of the sign of y, so they also fill the sign bits
+  // of the shifted y. In x_middle the cross term's sign bits then cancel against the
+  // direction, and only its low 25 - SHIFT bits share out the copies.
+  localparam int CROSS = 25 - SHIFT;
+
   logic [24:0] first_x;
   logic [24:0] first_y;
+
+  for (genvar position = 0; position < 25; position++) begin : g_direction
+    localparam int COPY_X = position < CROSS ? (2 * position + 1) / CROSS : 1;
+    localparam int COPY_Y = (2 * position + 1) / 25;
+
+    assign first_x[position] = negative_x[COPY_X];
+    assign first_y[position] = negative_y[COPY_Y];
+  end
+
+  // Fill the sign bits of the shifted terms
+  // x_top holds four copies of the top bit of x, which take the sign bits in turn so that
+  // no single flop drives all of them. Bit 24 keeps the input's own top bit, which
+  // cancels against the unshifted term in the same sum.
+  logic [24:0] x_fill;
+  logic [24:0] y_fill;
+
+  assign x_fill = {x[24], {6{x_top}}};
+  assign y_fill = {y[24], first_y[23:0]};
+
+  // Take the first step in the known direction
+  // A subtracted term is its complement plus one.
   logic [24:0] x_middle;
   logic [24:0] y_middle;
 
-  assign first_x = {{13{negative_x[1]}}, {12{negative_x[0]}}};
-  assign first_y = {{13{negative_y[1]}}, {12{negative_y[0]}}};
-  assign x_middle = three_sum(x, ~25'($signed(x) >>> (2 * SHIFT)), 25'($signed(y) >>> (SHIFT - 1)) ^ first_x,
+  assign x_middle = three_sum(x, ~shift_down(x, x_fill, 2 * SHIFT), shift_down(y, first_x, SHIFT - 1) ^ first_x,
                               {1'b1, negative_x[0]});
-  assign y_middle = three_sum(y, ~25'($signed(y) >>> (2 * SHIFT)), 25'($signed(x) >>> (SHIFT - 1)) ^ ~first_y,
+  assign y_middle = three_sum(y, ~shift_down(y, y_fill, 2 * SHIFT), shift_down(x, x_fill, SHIFT - 1) ^ ~first_y,
                               {1'b1, ~negative_y[0]});
   assign middle_negative = y_middle[24];
 
