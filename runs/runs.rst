@@ -14,4 +14,5 @@ r03    a6deb50     1        placement    -306.4      -405,775                   
 r04    35a4458     1        placement    -119.7      -33,404                                15,919            r04_shorter_carries.rst
 r05    35a4458     1        routing      -133.6      -45,460         +10   0                                  r05_first_clock_tree_and_route.rst
 r06    d7cba91     1        placement    -8.6        -8.6                                   12,613            r06_engine_rework.rst
+r07    15faba6     1        routing      -243.8      -115,087        +7.9  0                                  r07_copied_operands.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
