@@ -3,7 +3,8 @@ Natrolite-SNE design review
 
 The plan was reviewed before design work by reviewers with no part in it, who
 had only the requirements and the plan. A second reading of the plan and the
-requirements added cases S1 to S5. Every finding below held for the plan. The
+requirements added cases S1 to S5, and the four-state simulation found S6.
+Every finding below held for the plan. The
 last column names the test or run that covers it: bench runs are named by their
 ``+test=`` argument.
 
@@ -28,10 +29,11 @@ R8     Latency is not constant when nrm_ready stalls.          medium    L holds
                                                                          sets STATUS.LATE and counts. Q = ceil(L/F) + 1.
 R9     Banks 0 to 3 barely fit under the notch.                medium    The bottom row extends left of the notch line as    ``scripts/check_floorplan.py``, the
                                                                          its channels need.                                  congestion map of the placement run
-R10    Two doubled micro-steps do not fit one stage in LVT.    medium    Vectoring adders in SLVT, about 11% of cells.       placed timing per stage,
-                                                                                                                             ``scripts/check_slvt.py``
-R11    Engine stages 9 and 10 held only registers.             medium    Rotators in stages 4 to 9, corrections and          ``scripts/report_stage_use.tcl``
-                                                                         write-back in stage 10.
+R10    Two doubled micro-steps do not fit one stage in LVT.    medium    SLVT where the mapping needs it, none in the        placed timing per stage,
+                                                                         rotator steps, which meet the period without it.    ``scripts/check_slvt.py``
+R11    Engine stages 9 and 10 held only registers.             medium    Rotators in stages 4 to 9, the CK correction in     ``scripts/report_stage_use.tcl``
+                                                                         stage 9, the CIK correction and write-back in
+                                                                         stage 10.
 R12    The locked size of 100,000 cells is twice the           low       None. The locked figure is a ceiling. The placed    placed cell count in every run record
        estimate.                                                         cell count is reported and sets LANES.
 R13    M5 straps over the banks break the rule that power is   medium    Straps on M8 and M9 only, with via stacks.          ``scripts/check_floorplan.py``, signoff
@@ -50,4 +52,8 @@ S4     With one lane, queries that read one bank in every      medium    A one-l
        cycle starve buffered writes to that bank.                        bank holds the scheduler for two frames.
 S5     The sticky late bit on cfg_clk can miss a one-cycle     medium    The bit is in the core_clk domain beside its        bench ``stalls``, ``registers``
        late event, and the resets disagree.                              counter, cleared by core_rst_n, read as a level.
+S6     With both resets at their minimum length at power-up,   high      CONTROL.INTAKE_EN and the status clear pulse are    ``tests/run_four_state.sh`` (runs
+       qry_ready is unknown after core_rst_n ends, because               cleared by the axi_aresetn pin at the first         ``power_up_lanes1`` and ``_lanes2``),
+       CONTROL.INTAKE_EN takes its reset value one cfg_clk               cfg_clk edge that samples it low.                   periph unit test
+       edge later.
 =====  ======================================================  ========  ==================================================  ==========================================

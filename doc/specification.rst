@@ -261,9 +261,18 @@ stage    vectoring                                   rotators and the rest
 6        step 11
 7                                                    ``g``, new diagonal entries
 4 to 9                                               rotator steps, two a stage
-10                                                   ``CIK`` and ``CK`` corrections,
-                                                     write-back by pass index
+9                                                    ``CK`` correction of the idle
+                                                     column
+10                                                   ``CIK`` correction, write-back
+                                                     by pass index
 =======  ==========================================  =================================
+
+Each rotator stage adds both of its steps in one carry-save sum with one
+carry-propagate adder. The shifted intermediate value of the first step is
+written exactly as the shifted terms plus the carry out of their low bits,
+so the result is the same as two steps in a row. Each vectoring stage sums
+its second step for both directions and selects by the sign after the first
+step. The results are bit-exact with the reference model.
 
 Selector
 ~~~~~~~~
