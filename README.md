@@ -8,48 +8,55 @@ covariance, diagonalizes the 3x3 matrix with a fixed cyclic Jacobi engine
 number of cycles after the query. It is hardened flat in ASAP7 at 1.125 GHz as
 an L-shaped macro that wraps the kNN unit.
 
-![Placement of run r04: cell density by unit, banks in grey, the notch hatched](runs/r04_placement.png)
+![Placement map of run r08: cell density by unit, banks in grey, the notch hatched](runs/r08_placement.png)
 
-The picture is the placement of run r04 (commit 35a4458): engine red,
+The picture is the placement of run r08 (commit 310447a): engine red,
 selector orange, output queue cyan, lanes and matrix former green, gather and
-intake purple, banks' logic blue, AXI slave olive. The kNN unit sits in the hatched notch.
+intake purple, banks' logic blue, AXI slave olive. The kNN unit sits in the
+hatched notch.
 
 ## Targets and results
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| throughput | 12 cycles a normal with two lanes, 16 with one | 16 (LANES = 1); 12 on the two-lane build | bench `workload`, 6aa3920; `tests/run_lanes2.sh`, 6aa3920 |
-| latency | the same for every normal, at most 216 cycles | 170 on every normal (LANES = 1); 174 with two lanes | bench, 6aa3920 |
-| function | bit-exact against the reference model | every normal of the twelve runs, all 64 bits | bench, 6aa3920 |
+| throughput | 12 cycles a normal with two lanes, 16 with one | 16 (LANES = 1); 12 on the two-lane build | bench `workload` and `tests/run_lanes2.sh`, 0e58d24 |
+| latency | the same for every normal, at most 216 cycles | 170 on every normal (LANES = 1); 174 with two lanes | bench, 0e58d24 |
+| function | bit-exact against the reference model | every normal of the twelve runs, all 64 bits | bench, 0e58d24 |
 | normal accuracy | stated in the specification | mean 0.046 degrees, largest 0.134 on planar neighborhoods | `model/accuracy.py`, e18f57a |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants`, 6aa3920 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | `signoff --only coverage`, 35a4458 |
-| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -119.7 ps, TNS -33.4 ns after placement | r04, 35a4458 |
-| size | about 50,000 placed cells | 128,024 placed cells, 15,919 um2 | r04, 35a4458 |
-| utilization of the L | 53% at the first outline | 52.4% at sizing (r03), 60.2% after placement of the larger netlist | r04, 35a4458 |
-| SLVT share | at most 25% | 20.9% | r04, 35a4458 |
-| engine stage use | every stage at least 75% of the period | 911 to 1,009 ps, over the period in every stage | r04, 35a4458 |
-| datapath register fanout | at most 24 sinks | 1,009 (`u_selector/table_seq`), 700 registers over 24 | r04, 35a4458 |
-| routing, IR drop, DRC, LVS, hold | signals M2 to M7, power M8 and M9, 3% drop | not run | none |
-| sign-off | SIGNOFF PASS | not run whole | none |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 91 and 103 listed in `signoff/pending` | `signoff --only mutants` in CI, 310447a |
+| coverage | 90% of lines and branches | 99.8% of lines (888 of 890), 99.7% of branches (289 of 290) | `signoff --only coverage` in CI, 310447a |
+| four-state reset | no control output unknown after reset | 5 of 5 runs pass; the run without core reset fails as it should | `tests/run_four_state.sh`, 0e58d24 |
+| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -13.1 ps, TNS -13.9 ps after placement | r08, 310447a |
+| size | about 50,000 placed cells, at most 100,000 | 81,935 placed cells, 12,224 um2 | r08, 310447a |
+| utilization of the L | 53% | 49.8% after placement on the 173-step outline | r08, 310447a |
+| SLVT share | at most 25% | 22.6% placed (24.5% after synthesis) | r08, 310447a |
+| engine stage use | every stage 75% to 100% of the period | 756 to 883 ps, every stage passes | r08, 310447a |
+| datapath register fanout | at most 24 sinks | 63 registers over 24, largest 52 (`u_selector/flip_4`); none in the engine | r08, 310447a |
+| clock trees | balanced, banks on the register tree | cfg_clk balanced to -0.7 ps of the core_clk mean at SS | r08, 310447a |
+| routing, IR drop, DRC, LVS, hold | signals M2 to M7, power M8 and M9, 3% drop | see `runs/` and `signoff/pending` | r08 |
+| sign-off | SIGNOFF PASS | see `runs/signoff.csv` and `signoff/pending` | r08 |
 
 ## Status
 
 Natrolite-SNE is not signed off. The specification, the bit-exact reference
-model, the full RTL at full size (2,048 points, 16 neighbors, 12 rotations of
-12 micro-steps), the self-checking testbench, the constraints of both modes and
-the flow through placement on the designed L floorplan are in place, and CI
-holds the bench, mutants, coverage, the placed floorplan and the early
-sign-off run.
+model, the full RTL at full size, the self-checking testbench, the
+constraints of both modes and the flow from synthesis to GDS are in place,
+and CI holds the bench, mutants, coverage, the placed floorplan and the early
+sign-off run. LANES is 1, because the one-lane netlist is nearer the cell
+estimate (run r01), so the block gives one normal every 16 cycles.
 
-Open, with figures in `signoff/pending`: the design misses 889 ps by
-120 ps at SS after placement, because every rotation engine stage needs 911
-to 1,009 ps; the netlist is 2.6 times the cell estimate and has outgrown its
-outline; many datapath
-registers drive more than 24 sinks; the front end is not held at the notch
-corner; the clock tree, routing, GDS and the whole sign-off run are not done.
-LANES is 1, because the one-lane netlist is nearer the cell estimate (run
-r01), so the block gives one normal every 16 cycles.
+The RTL freeze candidate is commit 0e58d24. Its netlist has 84,018 cells
+after synthesis, 11,637 um2 of standard cells, 768 um2 more once the scan
+flops are swapped in, and 5,618 um2 of SRAM macros. At 53% utilization of
+the L this gives an outline of 169 steps: 228.15 um by 182.52 um, with a
+notch of 91.26 um by 82.08 um, an L of 34,151 um2 and a bounding box of
+41,642 um2. The runs so far use the 173-step outline (233.55 um by
+186.84 um).
+
+Open, with figures in `signoff/pending`: the selector's operand registers
+drive up to 52 sinks, because their copied form cost 215 ps (run r07); the
+front end is not held at the notch corner; and every item of the sign-off run
+that is not met.
 
 ## Using the repository
 
@@ -64,7 +71,12 @@ project's own check scripts. It ends with a line `ci: N passed, N failed`.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database under `build/natrolite_sne/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/natrolite_sne/`; `final` writes the GDS |
+| `make signoff` | the whole flow, `signoff run` in both modes with `--record`, and `scripts/own_checks.sh` |
+| `make views` | GDS, LEF, a Liberty view for each corner, netlist, SPEF and SDC in `build/natrolite_sne/views/` |
+| `bash tests/run_four_state.sh` | the four-state Icarus simulation of the control outputs after reset |
+| `bash tests/run_scan_flush.sh NETLIST` | the scan flush of every chain of a gate-level netlist (`--self-test` breaks two chains) |
+| `scripts/own_checks.sh` | the project's own checks of the final layout: four-state, scan flush, SLVT, fanout, utilization, stage use, clock tree |
 | `make ci-place` | placement without timing repair, for CI |
 | `python3 model/accuracy.py` | accuracy of the reference model against a double-precision eigen solver |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench vectors from the reference model |
@@ -80,7 +92,8 @@ under `/var/cache`). Every database is rebuilt from the committed files.
 
 The project needs the installed `signoff` command, which is the project's
 sign-off, and OpenROAD-flow-scripts with the ASAP7 platform, Yosys (with
-`read_slang`), OpenROAD, OpenSTA, Verilator 5, Python 3 with NumPy and pytest.
+`read_slang`), OpenROAD, OpenSTA, KLayout, Verilator 5, Icarus Verilog 13,
+Python 3 with NumPy and pytest.
 
 ## Documents
 
