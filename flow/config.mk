@@ -75,6 +75,10 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR ?= 1
 export DETAILED_ROUTE_END_ITERATION ?= 30
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+# Skip the final report's own grid analysis, since sign-off judges the drop
+# from its own extraction.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # GDS
 # fakeram_256x64 has an abstract only, so its cell stays empty in the GDS.
