@@ -30,6 +30,14 @@ if {$hold_slack >= 0} {
   exit
 }
 
+# Keep the database when repair is switched off
+# A run whose detailed routing was cut short has no clean wiring to patch.
+if {[info exists ::env(NATROLITE_ECO_REPAIR)] && !$::env(NATROLITE_ECO_REPAIR)} {
+  puts [format "ECO: repair is off, the routed database is kept with hold at %.1f ps" [expr {$hold_slack * 1e12}]]
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+
 # Record the placement before the edits
 set before {}
 foreach inst [$block getInsts] {
