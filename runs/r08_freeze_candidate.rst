@@ -1,0 +1,79 @@
+Run r08: the freeze candidate through the whole flow
+====================================================
+
+The RTL of 0e58d24 (engine rework, engine and front-end registers held to
+24 sinks, the single-copy selector, Icarus-compatible RTL and the
+CONTROL.INTAKE_EN reset fix) was taken through the whole flow with
+``make final NUM_CORES=10`` at commit 310447a, on the 173-step outline.
+
+.. image:: r08_placement.png
+
+The picture is the placement density by unit: engine red, selector orange,
+output queue cyan, lanes and matrix former green, gather and intake purple,
+banks' logic blue, AXI slave olive, banks grey.
+
+Placement
+---------
+
+Lines from the logs and the project's checks::
+
+    [INFO GPL-1005] Routability final weighted congestion: 1.0474
+    [INFO RSZ-0094] Found 640 endpoints with setup violations.
+    worst slack max -13.1
+    tns max -13.9
+    PASS check_slvt: SLVT share 22.6% of 81935 cells (limit 25%)
+    PASS report_stage_use: every stage uses 667 to 889 ps
+    FAIL check_fanout: largest fanout 52 sinks on u_selector/flip_4/QN, 63 registers over 24
+    check_floorplan: cells 12223.6 um2, macros 5617.9 um2, L 35792.0 um2
+    check_floorplan: utilization over the L 49.8%
+
+Worst setup path of each engine stage at SS in ps (``report_stage_use.tcl``):
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+run    0     1     2     3     4     5     6     7     8     9     10
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+r06    839   848   843   871   871   874   748   886   788   806   888
+r08    848   876   878   868   877   883   756   874   816   879   860
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+Clock tree
+----------
+
+The cfg_clk root took ten balance buffers::
+
+    cfg_clk balance after 0 buffers: core_clk mean minus cfg_clk mean 237.1 ps
+    cfg_clk balance after 10 buffers: core_clk mean minus cfg_clk mean -0.7 ps
+
+Setup went from -61.9 ps before repair to -59.1 ps after the bounded
+repair, and hold from -85.9 ps to +9.2 ps with 3,821 hold buffers.
+``scripts/report_clock_tree.tcl`` on the tree, with placement parasitics::
+
+    clock      corner   sinks       min       max      mean      skew
+    core_clk   slow     10322     391.1     427.4     402.7      36.3
+    core_clk   fast     10322     224.4     262.5     241.2      38.1
+    cfg_clk    slow       190     408.1     412.7     410.5       4.6
+    cfg_clk    fast       190     233.1     237.2     235.2       4.1
+    cfg_clk mean minus core_clk mean at slow: 7.8 ps
+    u_point_banks.g_bank[0].u_sram.u_macro    slow   478.2 ps (+75.5)  fast   279.2 ps (+37.9)
+    FAIL report_clock_tree: u_point_banks.g_bank[6].u_sram.u_macro clock is 93.4 ps from the register mean at slow
+
+The ICGx4 took the bank clocks from about +185 ps (r05) to +75 to +93 ps.
+Moving the gates one level up the register tree would take about one buffer
+off. That is not done yet.
+
+Routing
+-------
+
+Global routing finished without overflow (M2 33%, M3 32%, 538,257 um).
+Detailed routing converged slowly. The first iteration ended with 53,837
+markers, most of them shorts and spacing on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 53837.
+    Short                0      2   1785     44  16952      7     34     10     19      4     11      4      9
+
+and the second iteration still had 34,875 at 70% after 19 minutes. At that
+pace the 30 iterations of the flow would not have ended in the time left, so
+the router was stopped and run again with ``DETAILED_ROUTE_END_ITERATION=1``
+and ``NATROLITE_ECO_REPAIR=0`` (77f1b69), to reach a GDS and a whole
+sign-off run however dirty. The routed database of this run is therefore not
+clean, and the ECO stage keeps it as it is.
