@@ -5,15 +5,15 @@ One row for each run that decided something. Timing is setup at the SS
 corner with the constraints of the functional mode. Hold, overflow and DRC
 figures stand empty until the clock tree and routing are run.
 
-=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
-run    commit      LANES    stage        WNS (ps)    TNS (ps)        hold  overflow  DRC    area (um2)        record
-=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
-r01    e0d0bf4     2 and 1  synthesis                                                       19,583, 17,790    r01_first_synthesis.rst
-r02    0c116d2     2        placement    -313.6      -418,830                               16,711            r02_first_placement.rst
-r03    a6deb50     1        placement    -306.4      -405,775                               14,664            r03_one_lane_placement.rst
-r04    35a4458     1        placement    -119.7      -33,404                                15,919            r04_shorter_carries.rst
-r05    35a4458     1        routing      -133.6      -45,460         +10   0                                  r05_first_clock_tree_and_route.rst
-r06    d7cba91     1        placement    -8.6        -8.6                                   12,613            r06_engine_rework.rst
-r07    15faba6     1        routing      -243.8      -115,087        +7.9  0                                  r07_copied_operands.rst
-r08    310447a     1        routing      -59.1       -4,533          +9.2  0         53,837 12,224            r08_freeze_candidate.rst
-=====  ==========  =======  ===========  ==========  ==============  ====  ========  =====  ================  ====================================
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
+run    commit      LANES    stage        WNS (ps)    TNS (ps)        hold  overflow  DRC      area (um2)        record
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
+r01    e0d0bf4     2 and 1  synthesis                                                         19,583, 17,790    r01_first_synthesis.rst
+r02    0c116d2     2        placement    -313.6      -418,830                                 16,711            r02_first_placement.rst
+r03    a6deb50     1        placement    -306.4      -405,775                                 14,664            r03_one_lane_placement.rst
+r04    35a4458     1        placement    -119.7      -33,404                                  15,919            r04_shorter_carries.rst
+r05    35a4458     1        routing      -133.6      -45,460         +10   0                                    r05_first_clock_tree_and_route.rst
+r06    d7cba91     1        placement    -8.6        -8.6                                     12,613            r06_engine_rework.rst
+r07    15faba6     1        routing      -243.8      -115,087        +7.9  0                                    r07_copied_operands.rst
+r08    310447a     1        routing      -59.1       -4,533          +9.2  0         53,837   12,224            r08_freeze_candidate.rst
+=====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
