@@ -10,9 +10,7 @@ proc extract_and_report {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_eco_$name.spef
   write_spef $spef
-  foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $spef
-  }
+  read_spef $spef
   puts "ECO timing $name"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
