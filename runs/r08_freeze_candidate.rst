@@ -77,3 +77,32 @@ the router was stopped and run again with ``DETAILED_ROUTE_END_ITERATION=1``
 and ``NATROLITE_ECO_REPAIR=0`` (77f1b69), to reach a GDS and a whole
 sign-off run however dirty. The routed database of this run is therefore not
 clean, and the ECO stage keeps it as it is.
+
+The second run of the router (two iterations) ended at 19,141 markers, and
+most of them are shorts on M3::
+
+    [INFO DRT-0199]   Number of violations = 19141.
+    Short                0    144      1  14653      0      1      0      1      0      0
+    Total wire length = 377755 um.
+    Total number of vias = 826496.
+
+Their cause has not been looked into yet. The ECO stage extracted the routed
+design and kept it, since repair was off::
+
+    worst slack max -49.2
+    worst slack min -11.0
+    tns max -3187.5
+    ECO: repair is off, the routed database is kept with hold at -11.0 ps
+
+Fill, the final report and the GDS followed (ed8e5a2, after the ECO stage's
+first attempt stopped on a missing ``sta::corners`` command).
+
+=============================  ==============  ==============  ==============
+figure                         placement       clock tree      routed
+=============================  ==============  ==============  ==============
+setup WNS at SS (ps)           -13.1           -59.1           -49.2
+setup TNS (ps)                 -13.9           -4,533          -3,188
+hold WNS (ps)                                  +9.2            -11.0
+global route overflow                                          0
+router markers                                                 19,141
+=============================  ==============  ==============  ==============

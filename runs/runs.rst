@@ -15,5 +15,5 @@ r04    35a4458     1        placement    -119.7      -33,404                    
 r05    35a4458     1        routing      -133.6      -45,460         +10   0                                    r05_first_clock_tree_and_route.rst
 r06    d7cba91     1        placement    -8.6        -8.6                                     12,613            r06_engine_rework.rst
 r07    15faba6     1        routing      -243.8      -115,087        +7.9  0                                    r07_copied_operands.rst
-r08    310447a     1        routing      -59.1       -4,533          +9.2  0         53,837   12,224            r08_freeze_candidate.rst
+r08    310447a     1        GDS          -49.2       -3,188          -11   0         19,141   12,224            r08_freeze_candidate.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
