@@ -37,7 +37,7 @@ done
 check four_state bash tests/run_four_state.sh
 check scan_flush bash tests/run_scan_flush.sh "$results/6_final.v"
 check scan_flush_fault bash tests/run_scan_flush.sh --self-test "$results/6_final.v"
-check slvt python3 scripts/check_slvt.py "$results/6_final.odb"
+check slvt openroad -python -no_splash -exit scripts/check_slvt.py "$results/6_final.odb"
 check fanout python3 scripts/check_fanout.py "$results/6_final.v"
 check utilization openroad -python -no_splash -exit scripts/check_floorplan.py "$results/6_final.odb" --config flow/config.mk --stage final --scan
 STAGE_USE_DESIGN="$results/6_final.odb" STAGE_USE_SPEF="$results/6_final.spef" \
