@@ -106,3 +106,57 @@ hold WNS (ps)                                  +9.2            -11.0
 global route overflow                                          0
 router markers                                                 19,141
 =============================  ==============  ==============  ==============
+
+Sign-off
+--------
+
+``signoff run signoff/natrolite_sne.toml --record -j 12`` on the final
+layout, in both modes at every corner, took 28 minutes::
+
+    SIGNOFF FAIL natrolite_sne (not signed off): 22 passed; failed: routing, ir, drc, lvs, electrical, record; open: slack
+
+The ``record`` item failed only on a pending row that no longer applied, and
+that row is gone. Passed: lock, placement, size, structure, design, bench,
+coverage, grid, equiv, macros, crossings, parasitics, corners, power,
+gatesim, rtl, mutants, exceptions, clocks, constrained, sdc and goals. The
+testbench passes on the synthesized and the routed netlist from three random
+starts and from all ones (24 of 24), and the routed netlist gives one normal
+every 16 cycles at a latency of 170 cycles on every normal.
+
+==============================  ==========================================
+figure                          value
+==============================  ==========================================
+setup WNS, func, SS             -49.2 ps (151 endpoints)
+hold WNS, func and shift, FF    -9.6 ps (14 endpoints into bank write data)
+clock skew, port skew           38.5 ps, 21.5 ps
+power at TT                     74.5 mW (28.1 mW of it the banks)
+static IR drop                  19.0% VDD, 10.3% VSS
+router markers                  47,864
+placed cells, cell area         88,083, 13,136 um2
+==============================  ==========================================
+
+Most router and DRC markers come from two causes. The M2-to-M9 via stack of
+every row fills each strap column on M3 to M7, so the router leaves M3
+shorts to VDD there (14,652), and the grid's M8-to-M9 via arrays break V8
+spacing and width (V8.S.1-2, V8.W.1). The next run needs narrower stacks
+(fewer cuts in each array of ``add_pdn_connect``) and a wider M8-to-M9 cut
+pitch, then a router with all its iterations. The IR drop is worst just
+under the notch, where the straps of the lower right part end.
+
+The project's own checks on the final database (``scripts/own_checks.sh``):
+
+============  =======  ===================================================
+check         verdict  figure
+============  =======  ===================================================
+four-state    PASS     5 of 5 runs, the run without core reset fails
+scan flush    PASS     8 chains, 10,512 flops; the self-test fails as it should
+SLVT          PASS     21.5% of 88,083 cells (run again under openroad -python)
+fanout        FAIL     63 registers over 24, largest 52 (u_selector/flip_4)
+utilization   PASS     floorplan check, 0 failures
+stage use     FAIL     stage 1 at 891.1 ps, the others 759.7 to 887.1 ps
+clock tree    FAIL     banks 6 and 7 at +95.7 and +92.2 ps from the mean
+============  =======  ===================================================
+
+With extracted parasitics the cfg_clk registers sit 36.8 ps after the
+core_clk mean at SS, against 7.8 ps with the placement estimate that the
+balance used.
