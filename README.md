@@ -33,8 +33,12 @@ hatched notch.
 | engine stage use | every stage 75% to 100% of the period | 756 to 883 ps, every stage passes | r08, 310447a |
 | datapath register fanout | at most 24 sinks | 63 registers over 24, largest 52 (`u_selector/flip_4`); none in the engine | r08, 310447a |
 | clock trees | balanced, banks on the register tree | cfg_clk balanced to -0.7 ps of the core_clk mean at SS | r08, 310447a |
-| routing, IR drop, DRC, LVS, hold | signals M2 to M7, power M8 and M9, 3% drop | see `runs/` and `signoff/pending` | r08 |
-| sign-off | SIGNOFF PASS | see `runs/signoff.csv` and `signoff/pending` | r08 |
+| setup after routing | 889 ps at SS | WNS -49.2 ps (151 endpoints) with routing cut to two iterations | sign-off, r08 |
+| hold | met at FF and SS | WNS -9.6 ps at FF (14 endpoints) | sign-off, r08 |
+| routing, DRC, LVS | clean | 47,864 router markers, 11 of 13 DRC items and 2 of 7 LVS items fail | sign-off, r08 |
+| IR drop | 3% at SS | 19.0% on VDD, 10.3% on VSS | sign-off, r08 |
+| testbench on netlists | every run on the synthesized and routed netlist | 24 of 24; 16 cycles a normal and latency 170 on the routed netlist | sign-off gatesim, r08 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, slack open, routing, drc, lvs, ir and electrical fail | `runs/signoff.csv`, r08 |
 
 ## Status
 
@@ -53,10 +57,14 @@ notch of 91.26 um by 82.08 um, an L of 34,151 um2 and a bounding box of
 41,642 um2. The runs so far use the 173-step outline (233.55 um by
 186.84 um).
 
-Open, with figures in `signoff/pending`: the selector's operand registers
-drive up to 52 sinks, because their copied form cost 215 ps (run r07); the
-front end is not held at the notch corner; and every item of the sign-off run
-that is not met.
+Run r08 took the freeze candidate to GDS and through the whole sign-off run
+in both modes, with detailed routing cut to two iterations for time. Open,
+with figures in `signoff/pending`: the via stacks of the grid fill the strap
+columns on M3 to M7 and cause most router and DRC markers; the IR drop under
+the notch; setup and hold after routing; the selector's operand registers,
+which drive up to 52 sinks because their copied form cost 215 ps (run r07);
+the bank clock pins, 92 to 96 ps after the register mean; and a front end
+that is not held at the notch corner.
 
 ## Using the repository
 
