@@ -7,11 +7,12 @@ set tech [[ord::get_db] getTech]
 set notch [list [to_dbu $::notch_x0] [to_dbu $::notch_y0] [to_dbu $::notch_x1] [to_dbu $::notch_y1]]
 lassign $notch notch_left notch_bottom notch_right notch_top
 
-# Shorten the rows that run into the notch
+# Shorten the rows that run into the notch or the gap below it
+set row_top [expr {$notch_bottom - [to_dbu $::notch_row_gap]}]
 set cut_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_bottom || [$box xMax] <= $notch_left} {
+  if {[$box yMax] <= $row_top || [$box xMax] <= $notch_left} {
     continue
   }
   set site [$row getSite]

@@ -32,6 +32,16 @@ set ::strap_spacing 2.0
 set ::strap_pitch 10.8
 set ::strap_offset 2.0
 
+# Cuts across each via stack from a rail or a bank pin to a strap
+set ::stack_cuts 2
+
+# Rows stop short of the notch
+# The generator keeps a 1.6 um strap 1.0 um from the notch's obstruction, as the
+# kit's wide-metal spacing asks, so the straps under the notch end 1.0 um below
+# it. Rows under the notch end 1.08 um below it, so every rail there still
+# crosses a strap.
+set ::notch_row_gap 1.08
+
 # List the x ranges of the strap columns, widened by a margin
 proc strap_columns {margin} {
   set columns {}

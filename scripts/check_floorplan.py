@@ -21,6 +21,7 @@ HOLD_BUFFER = "BUFx2_ASAP7_75t_R"
 TOP_SIGNAL_LAYER = 7
 VIA_PAD_UM = 1.6
 STRAP_LAYERS = ("M8", "M9")
+TOP_SUPPLY_LAYER = "M9"
 RAIL_LAYERS = ("M1", "M2")
 
 PIN_RULES = (
@@ -428,9 +429,11 @@ def check_layers(block, settings):
                 elif layer not in RAIL_LAYERS and length > VIA_PAD_UM:
                     stray.append(f"{net.getName()} on {layer}, {length:.1f} um long")
     judge(not stray, "supply straps only on M8 and M9" if not stray else f"{len(stray)} supply wires off M8 and M9, such as {stray[0]}")
+    # Each rail net needs its straps on the top supply layer; M8 carries only the
+    # stacks' landing pads, since an M8 strap would cross the other net's stacks
     for name in ("VDD", "VSS"):
         layers = straps.get(name, set())
-        judge(layers == set(STRAP_LAYERS), f"{name} straps on {' '.join(sorted(layers)) or 'no layer'}")
+        judge(TOP_SUPPLY_LAYER in layers, f"{name} straps on {' '.join(sorted(layers)) or 'no layer'}")
 
 
 def wire_layers(wire):
