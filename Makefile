@@ -114,8 +114,17 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb flow/eco.tcl
 	@echo "ECO of $(DESIGN)"
 	$(call ORFS,base,vars)
 	cp $(BUILD_DIR)/routed.odb $(call RESULTS,base)/5_route_pre_eco.odb
+	rm -f $(call RESULTS,base)/5_eco_step.txt
 	bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/vars.sh && \
-	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log'
+	  NATROLITE_ECO_STEP=time openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | \
+	  tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log'
+	if [ "$$(cat $(call RESULTS,base)/5_eco_step.txt)" = keep ]; then \
+	  cp $(BUILD_DIR)/routed.odb $(call RESULTS,base)/5_route.odb; \
+	else \
+	  bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/vars.sh && \
+	    NATROLITE_ECO_STEP=repair openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco.tcl 2>&1 | \
+	    tee -a $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/5_4_eco.log'; \
+	fi
 	cp $(call RESULTS,base)/5_route.odb $@
 
 # Metal fill, final report and GDS
