@@ -97,16 +97,37 @@ proc port_source {bterm} {
   return [list $bterm $net]
 }
 
+# Add a port buffer beside a port, from net input to net output
+# The chains are stitched after the flow's port buffers were added, so each
+# scan port gets its own, of the same cell.
+set ::port_buffer_master BUFx2_ASAP7_75t_L
+proc add_port_buffer {name bterm input output} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::port_buffer_master]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Stitch one chain from scan_in to scan_out
 proc stitch_chain {index flops} {
   set block [ord::get_db_block]
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$index"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$index"]
+    $scan_in connect $port_net
   }
+  set previous [odb::dbNet_create $block "scan_in_${index}_buffered"]
+  add_port_buffer "scan_in_buffer_$index" $scan_in $port_net $previous
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
@@ -117,13 +138,20 @@ proc stitch_chain {index flops} {
     }
   }
 
-  # Drive scan_out from the last flop in place of its tie cell
+  # Drive scan_out from the last flop in place of its tie cell, through a port
+  # buffer unless the flow's buffer is there already
   lassign [port_source $scan_out] sink tied
   foreach iterm [$tied getITerms] {
     if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
       set tie [$iterm getInst]
       $sink disconnect
-      $sink connect $previous
+      if {$sink eq $scan_out} {
+        set port_net [odb::dbNet_create $block "scan_out_$index"]
+        $scan_out connect $port_net
+        add_port_buffer "scan_out_buffer_$index" $scan_out $previous $port_net
+      } else {
+        $sink connect $previous
+      }
       if {[llength [$tied getITerms]] + [llength [$tied getBTerms]] <= 1} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tied
@@ -146,3 +174,6 @@ foreach {domain chains} [list core_clk $core_chains cfg_clk $cfg_chains] {
     incr chain
   }
 }
+
+# Tie the port buffers to the supplies
+global_connect
