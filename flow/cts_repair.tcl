@@ -2,9 +2,11 @@
 
 # Hang the bank clock gates on the register tree
 # The tree builder puts clock gates on a tree of their own, which reached the
-# banks about 200 ps before the registers. Each gate is moved to the nearest
-# leaf buffer of the register tree, so the bank clock follows the registers by
-# the delay of its gate.
+# banks about 200 ps before the registers. Each gate is moved onto the input net
+# of the nearest leaf buffer of the register tree, one level above the leaves,
+# so the bank clock follows the registers by the delay of its gate less that of
+# a leaf buffer. On the leaf nets themselves (run r08) the bank clocks came
+# 75 to 96 ps after the register mean at SS.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -39,7 +41,7 @@ foreach bank [$block getInsts] {
       set nearest $leaf
     }
   }
-  set leaf_net [[$nearest findITerm Y] getNet]
+  set leaf_net [[$nearest findITerm A] getNet]
   set clock_pin [$gate findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect $leaf_net
