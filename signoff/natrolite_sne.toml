@@ -1,4 +1,4 @@
-include = "signoff/natrolite_sne.limits.toml"
+include = ["signoff/natrolite_sne.limits.toml", "signoff/natrolite_sne.power.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two in the chip clock controller, with aligned
