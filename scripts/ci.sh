@@ -39,6 +39,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step model python3 -m pytest -q tests/test_model.py
+step bump_sources bash scripts/check_bump_sources.sh
 step bench signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step two_lanes bash tests/run_lanes2.sh
 step place make ci-place

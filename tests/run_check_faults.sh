@@ -66,6 +66,12 @@ done
 expect FAIL floorplan_missing openroad -python -no_splash -exit scripts/check_floorplan.py "$out/missing.odb" --config $cases/floorplan_config.mk
 expect FAIL floorplan_no_settings openroad -python -no_splash -exit scripts/check_floorplan.py "$out/floorplan_good.odb" --config "$out/missing.mk"
 
+# IR feed points, against a copy with one point moved
+expect PASS bump_sources_good bash scripts/check_bump_sources.sh
+sed '0,/"M9", \([0-9.]*\), \([0-9.]*\)\]/s//"M9", \1, 1.5]/' signoff/natrolite_sne.power.toml >"$out/power_moved.toml"
+expect FAIL bump_sources_moved bash scripts/check_bump_sources.sh "$out/power_moved.toml"
+expect FAIL bump_sources_missing bash scripts/check_bump_sources.sh "$out/missing.toml"
+
 # Clock tree, on the CI placement, which has no tree yet
 if [ -f build/natrolite_sne/ci/placed.odb ]; then
     CLOCK_TREE_DB=build/natrolite_sne/ci/placed.odb expect FAIL clock_tree_none openroad -no_splash -threads 1 -exit scripts/report_clock_tree.tcl
