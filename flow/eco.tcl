@@ -107,8 +107,12 @@ puts "ECO: [dict size $touched] nets touched, $stripped wires removed"
 
 # Route the changed nets and fill again
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The routing layers are those that the flow's global route settings gave
+set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$eco_route_args
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
