@@ -112,7 +112,14 @@ set eco_route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$eco_route_args
+# The router can stop on a pin that it finds no access to (DRT-1231, seen in
+# r09 on a flop beside the new buffers). The repair is then given up: the
+# routed database is kept as it was, and sign-off judges its hold as it is.
+if {[catch {detailed_route {*}$eco_route_args} message]} {
+  puts "ECO FAIL: the repair could not be routed ($message); the routed database is kept without the repair"
+  file copy -force $::env(RESULTS_DIR)/5_route_pre_eco.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
