@@ -8,9 +8,9 @@ covariance, diagonalizes the 3x3 matrix with a fixed cyclic Jacobi engine
 number of cycles after the query. It is hardened flat in ASAP7 at 1.125 GHz as
 an L-shaped macro that wraps the kNN unit.
 
-![Placement map of run r08: cell density by unit, banks in grey, the notch hatched](runs/r08_placement.png)
+![Placement map of run r09: cell density by unit, banks in grey, the notch hatched](runs/r09_placement.png)
 
-The picture is the placement of run r08 (commit 310447a): engine red,
+The picture is the placement of run r09 (commit 99aef25): engine red,
 selector orange, output queue cyan, lanes and matrix former green, gather and
 intake purple, banks' logic blue, AXI slave olive. The kNN unit sits in the
 hatched notch.
@@ -26,19 +26,19 @@ hatched notch.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; survivors 91 and 103 listed in `signoff/pending` | `signoff --only mutants` in CI, 310447a |
 | coverage | 90% of lines and branches | 99.8% of lines (888 of 890), 99.7% of branches (289 of 290) | `signoff --only coverage` in CI, 310447a |
 | four-state reset | no control output unknown after reset | 5 of 5 runs pass; the run without core reset fails as it should | `tests/run_four_state.sh`, 0e58d24 |
-| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -13.1 ps, TNS -13.9 ps after placement | r08, 310447a |
-| size | about 50,000 placed cells, at most 100,000 | 81,935 placed cells, 12,224 um2 | r08, 310447a |
-| utilization of the L | 53% | 49.8% after placement on the 173-step outline | r08, 310447a |
-| SLVT share | at most 25% | 22.6% placed (24.5% after synthesis) | r08, 310447a |
-| engine stage use | every stage 75% to 100% of the period | 756 to 883 ps, every stage passes | r08, 310447a |
-| datapath register fanout | at most 24 sinks | 63 registers over 24, largest 52 (`u_selector/flip_4`); none in the engine | r08, 310447a |
-| clock trees | balanced, banks on the register tree | cfg_clk balanced to -0.7 ps of the core_clk mean at SS | r08, 310447a |
-| setup after routing | 889 ps at SS | WNS -49.2 ps (151 endpoints) with routing cut to two iterations | sign-off, r08 |
-| hold | met at FF and SS | WNS -9.6 ps at FF (14 endpoints) | sign-off, r08 |
-| routing, DRC, LVS | clean | 47,864 router markers, 11 of 13 DRC items and 2 of 7 LVS items fail | sign-off, r08 |
-| IR drop | 3% at SS | 19.0% on VDD, 10.3% on VSS | sign-off, r08 |
-| testbench on netlists | every run on the synthesized and routed netlist | 24 of 24; 16 cycles a normal and latency 170 on the routed netlist | sign-off gatesim, r08 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass, slack open, routing, drc, lvs, ir and electrical fail | `runs/signoff.csv`, r08 |
+| core_clk at SS, setup | 889 ps with OCV and uncertainty (WNS about -45 ps at placement) | WNS -4.2 ps, TNS -13.3 ps after placement | r09, 99aef25 |
+| size | about 50,000 placed cells, at most 100,000 | 87,796 cells on the final database, 13,116 um2 | r09, 99aef25 |
+| utilization of the L | 53% | 52.3% on the final database (173-step outline) | r09, 99aef25 |
+| SLVT share | at most 25% | 21.6% on the final database | r09, 99aef25 |
+| engine stage use | every stage 75% to 100% of the period | 755 to 880 ps on the final database, every stage passes | r09, 99aef25 |
+| datapath register fanout | at most 24 sinks | 63 registers over 24, largest 52 (`u_selector/flip_4`); none in the engine | r09, 99aef25 |
+| clock trees | balanced, banks on the register tree | skew 37.5 ps at SS; banks 55 to 70 ps after the register mean (limit 89); cfg_clk mean 36.8 ps after core_clk's | r09, 99aef25 |
+| setup after routing | 889 ps at SS | WNS -39.2 ps (71 endpoints, 0.86 ns in all); met at TT and FF | sign-off, r09 |
+| hold | met at FF and SS | WNS -14.0 ps at SS, -9.1 ps at FF (22 endpoints at FF); the ECO's hold repair could not be routed | sign-off, r09 |
+| routing, DRC, LVS | clean | routing and LVS clean (0 router markers); DRC: M6.W.3 at the query pins (104 markers), every other judged rule clean | sign-off, r09 |
+| IR drop | 3% at SS, fed at the assumed bumps | 12.1% on VSS, 9.1% on VDD, worst on bank supply pins | sign-off, r09 |
+| testbench on netlists | every run on the synthesized and routed netlist | 24 of 24; 16 cycles a normal and latency 170 on the routed netlist | sign-off gatesim, r09 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; slack, ir and drc open; routing, lvs and electrical failed only on their stale pending rows, since removed | `runs/signoff.csv`, r09 |
 
 ## Status
 
@@ -57,14 +57,20 @@ notch of 91.26 um by 82.08 um, an L of 34,151 um2 and a bounding box of
 41,642 um2. The runs so far use the 173-step outline (233.55 um by
 186.84 um).
 
-Run r08 took the freeze candidate to GDS and through the whole sign-off run
-in both modes, with detailed routing cut to two iterations for time. Open,
-with figures in `signoff/pending`: the via stacks of the grid fill the strap
-columns on M3 to M7 and cause most router and DRC markers; the IR drop under
-the notch; setup and hold after routing; the selector's operand registers,
-which drive up to 52 sinks because their copied form cost 215 ps (run r07);
-the bank clock pins, 92 to 96 ps after the register mean; and a front end
-that is not held at the notch corner.
+Run r09 built the freeze candidate with `make signoff` from a clean clone
+of 99aef25 and went through the whole sign-off run in both modes at every
+corner. The build stopped once at the ECO stage's repair step (DRT-0509, a
+removed router option); with that fixed in df030a5 it went on from the ECO
+stage, and the repair, whose 159 hold buffers the router then could not
+route (DRT-1231), was left out with `NATROLITE_ECO_REPAIR=0`. The grid of
+r09 (two-cut via stacks, no M8 straps, rows ending short of the notch) let
+detailed routing converge to 0 markers in seven iterations, and routing, LVS
+and the port buffers pass. Open, with figures in `signoff/pending`: setup
+(-39.2 ps at SS) and hold (-14.0 ps) after routing; the IR drop at the bank
+supply pins (12.1%); M6.W.3 at the query pins; the selector's operand
+registers, which drive up to 52 sinks because their copied form cost 215 ps
+(run r07); and a front end that is not held at the notch corner. The
+project's own checks of r09 are in `runs/r09_clean_checkout.rst`.
 
 ## Using the repository
 
