@@ -70,7 +70,8 @@ and the port buffers pass. Open, with figures in `signoff/pending`: setup
 supply pins (12.1%); M6.W.3 at the query pins; the selector's operand
 registers, which drive up to 52 sinks because their copied form cost 215 ps
 (run r07); and a front end that is not held at the notch corner. The
-project's own checks of r09 are in `runs/r09_clean_checkout.rst`.
+project's own checks of r09 are in `runs/r09_clean_checkout.rst`; `make views`
+wrote the hand-off views of the r09 build.
 
 ## Using the repository
 
