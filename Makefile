@@ -42,7 +42,7 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report hold-classes views image map clean FORCE
+.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes views image map clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -192,6 +192,9 @@ signoff: $(BUILD_DIR)/final.gds
 
 # Time the scan enable tree of the final database with the SS parasitics of sign-off
 scan-enable-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/scan_enable_report.tcl
+
+# Time the pulse pairs of the at-speed tests on the final database at SS
+at-speed-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/at_speed_report.tcl
 
 # Hold slack by path class at one stage: HOLD_STAGE=cts, grt or final
 HOLD_STAGE ?= final

@@ -98,6 +98,9 @@ CLOCK_TREE_DB=$out/missing.odb expect FAIL clock_tree_missing openroad -no_splas
 # Scan enable report
 SCAN_ENABLE_DB=$out/missing.odb expect FAIL scan_enable_missing openroad -no_splash -threads 1 -exit scripts/scan_enable_report.tcl
 
+# At-speed report
+AT_SPEED_DB=$out/missing.odb expect FAIL at_speed_missing openroad -no_splash -threads 1 -exit scripts/at_speed_report.tcl
+
 # DRC windows
 expect FAIL drc_windows_no_gds ${PYTHON_EXE:-python3} scripts/drc_windows.py $cases
 
