@@ -219,7 +219,7 @@ the worst over every flop and clock gate. Clock uncertainty and tester skew
 are not included, so you must add your own.
 
 =========================================================  ========================
-``scan_en`` at SS, run r13                                 figure
+``scan_en`` at SS, run r13 (c534f16)                       figure
 =========================================================  ========================
 buffers in the tree                                        1,036
 latest arrival at an SE pin, rise and fall                 2,404.7 ps, 2,421.9 ps
@@ -229,16 +229,133 @@ SE setup time of the scan flops                            31.7 ps to 59.7 ps
 ``cfg_clk`` arrival at its 190 scan flops                  303.0 ps to 361.5 ps
 high before the first shift edge                           2,131.9 ps
 high after the last shift edge                             352.8 ps
-low before the capture edge                                2,160.5 ps
-low after the capture edge                                 330.1 ps
-last shift edge to capture edge, at least                  2,513.2 ps
-capture edge to first shift edge, at least                 2,462.0 ps
+low before the first capture pulse                         2,160.5 ps
+low after the last capture pulse                           330.1 ps
+last shift edge to first capture pulse, at least           2,513.2 ps
+last capture pulse to first shift edge, at least           2,462.0 ps
 =========================================================  ========================
 
 Note that ``scan_en`` must not change at a clock edge, because the flops
-next to its pin see it well before their own clock. The enable also needs
-longer than a ``core_clk`` period to settle, so the capture edge cannot
-follow the last shift edge at the functional rate.
+next to its pin see it well before their own clock. A capture pulse is any
+clock pulse while ``scan_en`` is low, so the launch pulse of a transition
+test is its first capture pulse.
+
+At-speed tests
+~~~~~~~~~~~~~~
+
+Transition tests launch off capture. You shift a pattern in at 5.0 ns, take
+``scan_en`` low, give the clock ports a launch pulse and a capture pulse at
+the functional spacing, and shift the result out at 5.0 ns. Launch off shift
+cannot run at speed, because its capture pulse would follow the last shift
+edge by one functional period, and ``scan_en`` needs at least 2,513.2 ps
+between the two (table above).
+
+Every pulse while ``scan_en`` is low must be an edge of the functional
+waveform at the ports. That waveform has a ``core_clk`` edge every 889 ps and
+a ``cfg_clk`` edge with every second ``core_clk`` edge, within the 25 ps of
+skew that the section Clocks allows, and each pulse keeps its functional high
+time. No two such pulses are closer than in functional operation, so the
+timing of mode func covers every test, hold included. Each test needs only
+the two pulses in the table below, and it can carry other pulses of the
+waveform as well. The slack figures assume a test clock within the clock
+uncertainty of the functional constraints.
+
+==============================  =================================  =========  ==========  ============
+test                            pulses while ``scan_en`` is low    spacing    endpoints   setup slack
+                                                                                          at SS, r13
+==============================  =================================  =========  ==========  ============
+transition in ``core_clk``      ``core_clk``, then ``core_clk``    889 ps     10,539      +21.8 ps
+transition in ``cfg_clk``       ``cfg_clk``, then ``cfg_clk``      1,778 ps   189         +982.8 ps
+transition from ``core_clk``    ``core_clk`` between two           889 ps     32          +423.8 ps
+to ``cfg_clk``                  ``cfg_clk`` edges, then
+                                ``cfg_clk``
+transition from ``cfg_clk``     ``cfg_clk``, then ``core_clk``     889 ps     67          +344.7 ps
+to ``core_clk``
+stuck-at                        one pulse on both clocks           one pulse  all above   no pair
+                                at once
+==============================  =================================  =========  ==========  ============
+
+In the two crossing tests the pulses keep the phase of the divider. From
+``core_clk`` to ``cfg_clk``, the launch pulse is a ``core_clk`` edge that has
+no ``cfg_clk`` edge with it, and ``cfg_clk`` captures on the next
+``core_clk`` edge, 889 ps later. A launch on an edge that both clocks share
+would leave 1,778 ps to the next ``cfg_clk`` edge and test these paths at half
+speed. From ``cfg_clk`` to ``core_clk``, the launch pulse is on an edge that
+both clocks share, and ``core_clk`` captures 889 ps later, on the edge
+between two ``cfg_clk`` edges.
+
+The flops of the covariance lane take a pulse only while the lane's clock
+gate is enabled, because the gate's test enable is ``scan_en``, which is low
+during the pulses. Your ATPG tool must therefore model the clock gates.
+
+Every test steps through the times below at the ports. Here *e* is the
+largest offset between a ``scan_en`` edge and the clock edges that the tester
+and the chip's wiring to the ports can add, which the figures above leave
+out. The stuck-at test has one capture pulse, so its first and last pulse
+are the same.
+
+==========================================  =============================================
+step                                        time at the ports, SS, run r13 (c534f16)
+==========================================  =============================================
+shift in                                    5.0 ns on both clocks, ``scan_en`` high
+``scan_en`` falls                           at least 352.8 ps + *e* after the last shift
+                                            edge
+first capture pulse                         at least 2,160.5 ps + *e* after ``scan_en``
+                                            falls, and so at least 2,513.2 ps + 2\ *e*
+                                            after the last shift edge
+last capture pulse                          the spacing of the test after the first,
+                                            with ``scan_en`` still low
+``scan_en`` rises                           at least 330.1 ps + *e* after the last
+                                            capture pulse
+first shift edge of the unload              at least 2,131.9 ps + *e* after ``scan_en``
+                                            rises, and so at least 2,462.0 ps + 2\ *e*
+                                            after the last capture pulse
+==========================================  =============================================
+
+On a tester that keeps every edge on the 5.0 ns shift grid, you can place
+the first capture pulse one shift period after the last shift edge and the
+first unload edge one period after the last capture pulse, with ``scan_en``
+switched 2.5 ns after each. With the figures of run r13 this tolerates *e*
+up to 339.5 ps.
+
+The endpoints and slacks of the table above come from ``make
+at-speed-report`` on the final database of run r13 (commit c534f16), with the
+SS parasitics of sign-off and the constraints of mode func. The report sorts
+the scan flops and clock gates by clock and gives, for each pair of launch
+and capture clocks, the number of endpoints, the spacing of the tightest
+edge pair and the worst setup slack. Its ``core_clk`` figure, +21.8 ps, is
+sign-off's worst setup slack. Hold is that of mode func, met at every corner
+in run r13 (+5.8 ps at FF). ``AT_SPEED_DB``, ``AT_SPEED_SPEF`` and
+``AT_SPEED_SDC`` select another database, SPEF or constraint file.
+
+The paths below are timed in mode func but not tested at speed. The figures
+are from the same report on run r13.
+
+=============================  =========  ===========  ====================================
+paths                          endpoints  setup slack  reason
+                                          at SS, r13
+=============================  =========  ===========  ====================================
+scan flops to the eight banks  472        +363.5 ps    No chain reaches a bank input or a
+and to their clock gates'                              bank's clock gate, so no test
+enables                                                observes these paths, at speed or
+                                                       at the shift rate.
+banks to the ``beat_point``    48         +106.3 ps    Scan does not load the banks, so the
+flops                                                  ATPG tool must treat them as black
+                                                       boxes. The 48 flops then capture an
+                                                       unknown value wherever a bank
+                                                       output reaches them.
+data inputs to scan flops      1,552      +38.5 ps     The tester holds the inputs during
+                                                       the capture pulses.
+scan flops to data outputs     101        +151.4 ps    The tester does not strobe the
+                                                       outputs between the capture pulses.
+``scan_en`` to the SE pins     10,740     not timed    The enable is constant during the
+                                                       capture pulses. The chain test and
+                                                       the capture of any pattern show its
+                                                       stuck-at faults.
+=============================  =========  ===========  ====================================
+
+No test patterns have been generated or simulated for the block, so the
+fault coverage of these tests is not known.
 
 Power
 -----

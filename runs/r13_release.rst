@@ -118,9 +118,42 @@ parasitics::
 The enable's tree is never timed in the flow, so its 1,036 buffers are
 placed for slew and load only, and the last of the 10,740 SE pins sees the
 enable 2.4 ns after the port. The tester must therefore leave about 2.5 ns
-between the last shift edge and capture, longer than a ``core_clk`` period,
-so capture is not at speed. This is a weakness of the release and is stated
-in the integration notes.
+between the last shift edge and the first capture pulse, longer than a
+``core_clk`` period, so transition tests cannot launch off shift. This is a
+weakness of the release and is stated in the integration notes.
+
+At-speed tests
+--------------
+
+``make at-speed-report`` was added after the release and run on r13's final
+database with sign-off's SS parasitics and the constraints of mode func::
+
+    at_speed_report: core_clk, scan flops 10541, clock gates of scan flops 1
+    at_speed_report: cfg_clk, scan flops 190, clock gates of scan flops 0
+    at_speed_report: SRAM macros 8, clock gates of SRAM macros 8
+
+    class        paths                        endpoints spacing ps   slack ps  worst endpoint
+    core_clk     core_clk to core_clk             10539      889.0       21.8  u_rotation_engine/idle_column[695]$_DFF_P_/D
+    cfg_clk      cfg_clk to cfg_clk                 189     1778.0      982.8  u_axi_regs.origin[44]$_SDFFE_PN0P_/D
+    core_to_cfg  core_clk to cfg_clk                 32      889.0      423.8  u_axi_regs.axi_rdata[12]$_SDFFCE_PN0P_/D
+    cfg_to_core  cfg_clk to core_clk                 67      889.0      344.7  u_event_counters.status_late$_SDFF_PN0_/D
+    into_banks   scan flops to banks                472      889.0      363.5  u_point_banks.g_bank[3].u_sram.u_macro/wd_in[47]
+    out_of_banks banks to scan flops                 48      889.0      106.3  u_point_banks.beat_point[6]$_DFF_P_/D
+    from_inputs  data inputs to scan flops         1552      889.0       38.5  u_output_queue.entry_normal[0][37]$_DFFE_PP_/D
+    to_outputs   scan flops to data outputs         101      889.0      151.4  nrm_data[26]
+
+    PASS at_speed_report
+
+Each pair of launch and capture clocks is timed at the spacing that a
+launch-off-capture test gives it, 889 ps except inside ``cfg_clk``, and the
+worst of the four, +21.8 ps inside ``core_clk``, equals sign-off's worst
+setup slack. So transition tests can run at speed on every path between scan
+flops, with the gaps around ``scan_en`` from the report above. The paths into
+and out of the banks and those of the data ports are timed but not tested at
+speed. The integration notes give the tests that follow. The report fails on
+a missing database (case ``at_speed_missing`` of
+``tests/run_check_faults.sh``). No test patterns were generated or simulated,
+so the coverage of these tests is not known.
 
 DRC windows
 -----------

@@ -74,9 +74,18 @@ routing.
 
 Two items stay listed in `signoff/pending` as the project's own: the control
 mutants 91 and 102, which the sign-off bench does not kill (the mutant bar
-is met). The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS),
-and the scan enable, whose tree is never timed, needs 2.4 ns to settle at SS,
-so scan capture is not at speed (`doc/integration.rst`). Two limits of what sign-off shows are stated below the release table:
+is met). The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS).
+
+The scan enable, whose tree is never timed, needs 2.4 ns to settle at SS, so
+transition tests launch off capture, not off shift. Their two pulses are
+889 ps apart inside `core_clk` and between the clocks, and 1,778 ps apart
+inside `cfg_clk`. The first follows the last shift edge by at least
+2,513.2 ps plus twice the tester's offset between `scan_en` and the clocks
+(run r13, commit c534f16). Stuck-at tests capture at the shift rate. Paths
+into and out of the eight banks, the data ports and `scan_en` itself are not
+tested at speed (integration notes, section Scan).
+
+Two limits of what sign-off shows are stated below the release table:
 what of the equivalence rests on simulation, and how much of the die the DRC
 deck has read.
 
@@ -143,6 +152,7 @@ project's own check scripts. It ends with a line `ci: N passed, N failed`.
 | `make views` | GDS, LEF, a Liberty view for each corner, netlist, SPEF, the SDC of both modes and the scan chain table in `build/natrolite_sne/views/`, then `scripts/check_views.py` on them |
 | `make hold-classes HOLD_STAGE=cts`, `grt` or `final` | the worst hold slack of the port inputs, scan inputs, clock crossings and each clock's registers at the tree, on the global routes or on sign-off's extraction |
 | `make scan-enable-report` | the arrival and transition of `scan_en` at every SE pin at SS, and how long the tester must hold it around the shift and capture edges |
+| `make at-speed-report` | the endpoints, pulse spacing and worst setup slack at SS of each launch and capture clock pair of the at-speed tests, and of the paths that they leave out |
 | `bash tests/run_four_state.sh` | the four-state Icarus simulation of the control outputs after reset |
 | `bash tests/run_scan_flush.sh NETLIST` | the scan flush of every chain of a gate-level netlist (`--self-test` breaks two chains) |
 | `scripts/own_checks.sh` | the project's own checks of the final layout: four-state, scan flush, SLVT, fanout, utilization, stage use, clock tree |
@@ -171,7 +181,7 @@ Python 3 with NumPy and pytest.
 |---|---|
 | `doc/specification.rst` | units, pipeline, arithmetic, latency, clocks, resets and floorplan |
 | `doc/interface.rst` | ports, words, registers and the outcome wherever requests meet |
-| `doc/integration.rst` | outline, pin order, clock skew limit, resets and power for the chip |
+| `doc/integration.rst` | outline, pin order, clock skew limit, resets, scan tests and power for the chip |
 | `doc/design_review.rst` | the review findings with their fixes and tests |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `signoff/pending` | every open sign-off item with its figure |
