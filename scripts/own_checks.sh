@@ -4,8 +4,14 @@ set -u
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
-results=build/natrolite_sne/results/asap7/natrolite_sne/base
-out=build/own_checks
+# Release 1.1's layout by default, the ECO's with "eco"
+variant=${1:-base}
+case $variant in
+    base) design_json=design.json; out=build/own_checks ;;
+    eco) design_json=eco/design.json; out=build/own_checks_eco ;;
+    *) echo "FAIL own_checks: unknown variant $variant"; exit 1 ;;
+esac
+results=build/natrolite_sne/results/asap7/natrolite_sne/$variant
 mkdir -p "$out"
 passed=0
 failed=0
@@ -34,7 +40,7 @@ for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef";
     fi
 done
 
-check four_state bash tests/run_four_state.sh
+DESIGN_JSON=$design_json FOUR_STATE_SUFFIX=_$variant check four_state bash tests/run_four_state.sh
 check scan_flush bash tests/run_scan_flush.sh "$results/6_final.v"
 check scan_flush_fault bash tests/run_scan_flush.sh --self-test "$results/6_final.v"
 check slvt openroad -python -no_splash -exit scripts/check_slvt.py "$results/6_final.odb"
@@ -46,5 +52,5 @@ CLOCK_TREE_DB="$results/6_final.odb" CLOCK_TREE_SPEF_SLOW="$results/6_final.spef
     check clock_tree openroad -no_splash -threads 1 -exit scripts/report_clock_tree.tcl
 
 echo "failed checks:${failures:- none}"
-echo "own checks: $passed passed, $failed failed"
+echo "own checks ($variant): $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/four_state
+design_json=${DESIGN_JSON:-design.json}
+build=build/four_state${FOUR_STATE_SUFFIX:-}
 mkdir -p "$build"
 
 # Install Icarus when it is missing
@@ -18,10 +19,10 @@ if ! command -v iverilog >/dev/null || ! command -v vvp >/dev/null; then
 fi
 echo "run_four_state: $(iverilog -V 2>&1 | head -n 1)"
 
-# Take the RTL list from design.json
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Take the RTL list from the design file
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
 if [ "${#sources[@]}" -eq 0 ]; then
-    echo "run_four_state: FAIL (no RTL files in design.json)"
+    echo "run_four_state: FAIL (no RTL files in $design_json)"
     exit 1
 fi
 
