@@ -42,7 +42,8 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report hold-classes views image map clean FORCE
+.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report hold-classes views image map clean \
+  eco-tree eco-synth FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -219,3 +220,53 @@ clean:
 # Draw the placement density map by unit
 $(BUILD_DIR)/placed_map.png: $(BUILD_DIR)/placed.odb flow/placement_map.py
 	openroad -python -exit flow/placement_map.py $< $@
+
+# Release 1.2 tree
+# The tree is a copy of the release's sources with the patches of eco/ applied
+# in name order. A hunk must apply exactly, because the release's files never
+# change under the patches.
+ECO_DIR := $(CURDIR)/build/eco
+ECO_TREE := $(ECO_DIR)/tree
+ECO_SOURCES = $(shell find rtl tb model tests constraints design.json -type f \
+  -not -path '*/__pycache__/*' -not -name '*.pyc' | LC_ALL=C sort)
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-tree: $(ECO_DIR)/tree.done
+eco-synth: $(BUILD_DIR)/eco/synth.odb
+
+$(STAMP_DIR)/eco-tree.inputs: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(ECO_SOURCES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of eco-tree changed"; fi
+
+$(ECO_DIR)/tree.done: $(STAMP_DIR)/eco-tree.inputs
+	@echo "Release 1.2 tree"
+	rm -rf $(ECO_TREE) $@
+	mkdir -p $(ECO_TREE)
+	cp --parents $(ECO_SOURCES) $(ECO_TREE)/
+	for patch_file in $(ECO_PATCHES); do \
+	  echo "Applying $$patch_file"; \
+	  patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $(ECO_TREE) < $$patch_file || exit 1; \
+	done
+	touch $@
+
+# Synthesize the release 1.2 tree
+# The flow variant eco takes every setting of the release except the RTL
+# files. The file list is read when a recipe runs, after the tree is built,
+# because a patch may add a file.
+ECO_VERILOG_FILES = $(shell ls $(ECO_TREE)/rtl/*.sv | LC_ALL=C sort)
+ECO_SYNTH_FILES = $(ECO_VERILOG_FILES) $(wildcard constraints/*.sdc) flow/synth.tcl flow/abc_map.script
+
+$(STAMP_DIR)/eco-synth.inputs: $(ECO_DIR)/tree.done FORCE
+	@{ $(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" $(addprefix print-,$(SYNTH_VARIABLES))); \
+	   sha256sum $(ECO_SYNTH_FILES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of eco-synth changed"; fi
+
+$(BUILD_DIR)/eco/synth.odb: $(STAMP_DIR)/eco-synth.inputs
+	@echo "Synthesis of the release 1.2 tree"
+	$(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" clean_synth)
+	$(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" do-yosys-canonicalize)
+	$(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" do-yosys)
+	$(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" do-1_synth)
+	mkdir -p $(@D)
+	cp $(call RESULTS,eco)/1_synth.odb $@
