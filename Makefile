@@ -43,7 +43,7 @@ FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 .PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report hold-classes views image map clean \
-  eco-tree eco-synth FORCE
+  eco-tree eco-synth eco-cones FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -270,3 +270,7 @@ $(BUILD_DIR)/eco/synth.odb: $(STAMP_DIR)/eco-synth.inputs
 	$(call ORFS,eco,VERILOG_FILES="$(ECO_VERILOG_FILES)" do-1_synth)
 	mkdir -p $(@D)
 	cp $(call RESULTS,eco)/1_synth.odb $@
+
+# List the registers whose next-state logic the patches change, with their cones
+eco-cones: $(BUILD_DIR)/synth.odb $(BUILD_DIR)/eco/synth.odb
+	python3 scripts/eco_cones.py $(call RESULTS,base)/1_2_yosys.v $(call RESULTS,eco)/1_2_yosys.v
