@@ -21,4 +21,5 @@ r10    f533fe3     1        routing      -43.7       -559            -38   0    
 r11    293a15c     1        sign-off     +20.8       0               -4.6  0         0        13,223            r11_closure.rst
 r12    b4d600d     1        sign-off     +21.8       0               +5.8  0         0        13,293            r12_hold_closure.rst
 r13    c534f16     1        sign-off     +21.8       0               +5.8  0         0        13,293            r13_release.rst
+r14    c534f16     1        ECO route                                                    0                          r14_eco_route_cause.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
