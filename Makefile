@@ -161,27 +161,35 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
 # count the driving cell of the clock ports into every arc (25 ps), which the
 # chip times again on its own side. The abstract obstructs every occupied layer
 # over the bounding box, so its obstructions are clipped to the L.
-VIEWS_DIR := $(BUILD_DIR)/views
-VIEWS_ENV := cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/vars.sh
-views: $(BUILD_DIR)/final.gds
-	$(call ORFS,base,vars)
+VIEWS_DIR = $(BUILD_DIR)/$(if $(filter eco,$(VIEWS_VARIANT)),views_eco,views)
+VIEWS_ENV = cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(VIEWS_VARIANT)/vars.sh
+define write_views
+	$(call ORFS,$(VIEWS_VARIANT),vars)
 	mkdir -p $(VIEWS_DIR)
-	cp $(addprefix $(call RESULTS,base)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(VIEWS_DIR)/
+	cp $(addprefix $(call RESULTS,$(VIEWS_VARIANT))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(VIEWS_DIR)/
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
 	awk '/^set_driving_cell/ || joined { joined = /\\$$/; next } { print }' \
-	  $(call RESULTS,base)/6_final.sdc > $(BUILD_DIR)/views_no_driver.sdc
+	  $(call RESULTS,$(VIEWS_VARIANT))/6_final.sdc > $(VIEWS_DIR)/views_no_driver.sdc
 	for corner in slow fast; do \
-	  bash -o pipefail -c "$(VIEWS_ENV) && CORNERS=$$corner VIEWS_SDC=$(BUILD_DIR)/views_no_driver.sdc \
+	  bash -o pipefail -c "$(VIEWS_ENV) && CORNERS=$$corner VIEWS_SDC=$(VIEWS_DIR)/views_no_driver.sdc \
 	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	    openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/write_views.tcl 2>&1 | \
-	    tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/base/7_views_$$corner.log" || exit 1; \
+	    tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/$(VIEWS_VARIANT)/7_views_$$corner.log" || exit 1; \
 	done
+	rm $(VIEWS_DIR)/views_no_driver.sdc
 	bash -c "$(VIEWS_ENV) && python3 $(CURDIR)/flow/clip_abstract.py $(VIEWS_DIR)/$(DESIGN)_box.lef \
 	  $(VIEWS_DIR)/$(DESIGN).lef --steps \$$OUTLINE_STEPS"
 	rm $(VIEWS_DIR)/$(DESIGN)_box.lef
 	rm -f $(VIEWS_DIR)/scan_chains.txt
 	python3 scripts/scan_chains.py $(VIEWS_DIR)/6_final.v --table $(VIEWS_DIR)/scan_chains.txt; chains=$$?; \
 	  python3 scripts/check_views.py $(VIEWS_DIR) && exit $$chains
+endef
+views: VIEWS_VARIANT = base
+views: $(BUILD_DIR)/final.gds
+	$(write_views)
+eco-views: VIEWS_VARIANT = eco
+eco-views: $(call RESULTS,eco)/6_final.gds
+	$(write_views)
 
 # Judge the final layout in both modes, record the figures and run the
 # project's own checks. Both parts run whatever the verdict of the first.
