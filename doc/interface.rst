@@ -81,13 +81,16 @@ bits       field
 31:16      y component, Q1.14
 47:32      z component, Q1.14
 59:48      tag of the query
-60         degenerate: fewer than three neighbors were kept
+60         degenerate: fewer than max(3, ``MIN_KEPT``) neighbors were kept
 63:61      zero
 =========  ====================================================
 
 A neighbor is kept when its valid bit is set and its offset from the query
-point is within -2,047 to 2,047 mm on every axis. A degenerate normal has all
-three components zero. The arithmetic is given in the specification (section
+point is within -2,047 to 2,047 mm on every axis. A query is degenerate when it
+keeps fewer than max(3, ``CONTROL.MIN_KEPT``) neighbors. The values 0 to 3
+therefore all give a threshold of three, and 17 to 31 make every normal
+degenerate, because a query keeps at most 16 neighbors. A degenerate normal has
+all three components zero. The arithmetic is given in the specification (section
 Rotation engine and section Selector), and the reference model gives every
 normal bit for bit.
 
@@ -138,7 +141,10 @@ Registers
 The AXI4-Lite slave has 12-bit addresses and 32-bit data. Address bits 1:0
 are ignored. Unmapped addresses read as zero and ignore writes. Every response
 is OKAY. Byte enables apply to the read-write registers, and a write to
-``ORIGIN_COMMIT`` or ``STATUS`` acts only when ``axi_wstrb[0]`` is set.
+``ORIGIN_COMMIT`` or ``STATUS`` acts only when ``axi_wstrb[0]`` is set. In
+``CONTROL``, ``INTAKE_EN`` is written through byte lane 0 and ``MIN_KEPT``
+through byte lane 1. Bits 7:1 and 31:13 of ``CONTROL`` read as zero and ignore
+writes.
 
 ======  ===============  ======  ===========  =====================================================
 offset  name             access  reset        fields
@@ -146,7 +152,7 @@ offset  name             access  reset        fields
 0x000   ID               RO      0x534E4531   identification
 0x004   PARAMS           RO      see fields   LANES in 3:0, F in 15:8, D in 23:16
 0x008   LATENCY          RO      L            L in 7:0
-0x00C   CONTROL          RW      0x00000001   INTAKE_EN in bit 0
+0x00C   CONTROL          RW      0x00000301   INTAKE_EN in bit 0, MIN_KEPT in 12:8
 0x010   ORIGIN_XY        RW      0            shadow origin, x in 15:0, y in 31:16
 0x014   ORIGIN_Z         RW      0            shadow origin, z in 15:0
 0x018   ORIGIN_COMMIT    WO      0            writing 1 to bit 0 applies the shadow origin
@@ -172,6 +178,36 @@ write address only after the response is transferred. A read address is
 answered with ``axi_rvalid`` from the next edge, with the values from before
 the edge at which the address was taken. Reads and writes are independent.
 
+Minimum kept count
+~~~~~~~~~~~~~~~~~~
+
+``MIN_KEPT`` is compared with a query's kept count once, at the query's
+compare edge A + C. A is the acceptance edge, and C follows from the number V
+of valid neighbors:
+
+=========  ===================  =================================
+build      query                C (``core_clk`` cycles)
+=========  ===================  =================================
+one lane   every query          10 + V
+two lanes  two-frame query      10 + V
+two lanes  one-frame query      10 + ceil(V/2), or one more
+=========  ===================  =================================
+
+A write changes ``MIN_KEPT`` at the edge E at which ``axi_bvalid`` rises, and
+a compare at edge E itself still uses the old value. A query therefore uses the
+new value when A + C > E and the old value otherwise. With two lanes the cycle
+count of a one-frame query is left open, and a query with A + 10 + ceil(V/2) = E
+can use either value. A query with V of two or less keeps at most two neighbors
+and is degenerate at every value, so its compare edge does not matter and the
+table does not hold for it.
+
+If you need every normal of a sweep judged with one value, stop the queries
+(clear ``INTAKE_EN`` or hold ``qry_valid`` low), wait until ``NORMAL_COUNT``
+equals ``QUERY_COUNT``, write ``MIN_KEPT`` and then resume.
+
+Release 1.1 fixes the threshold at three. In that release ``CONTROL`` reads
+0x00000001 after reset and bits 12:8 read as zero and ignore writes.
+
 Where requests meet
 -------------------
 
@@ -192,6 +228,11 @@ origin commit and query acceptance                a query accepted at the commit
 shadow write without commit                       no effect on any query
 AXI read and write of one register at one edge    the read returns the value from before the write
 STATUS clear and a late normal at one edge        the bit stays set
+``MIN_KEPT`` write while queries are in flight    a query uses the new value when A + C > E, where E is the
+                                                  edge at which ``axi_bvalid`` rises, and the old one
+                                                  otherwise (section Minimum kept count)
+AXI reset alone while queries are in flight       a query uses 3 when A + C > R0 and the old value
+                                                  otherwise
 counter read at the edge of a counted event or    the read returns the count without that event
 one edge later
 ================================================  ===========================================================
@@ -224,11 +265,15 @@ edge R0. The first edge after the reset that samples it high is edge E0.
 * The registers take their reset values from the edge after R0. A query
   accepted at a ``core_clk`` edge after that edge uses the zero origin. A
   query accepted earlier keeps the origin that it captured.
-* ``CONTROL.INTAKE_EN`` is the exception. It is 1 after R0 itself, because
-  the intake loads ``qry_ready`` from it at the end of a core reset, and it
-  must be defined when both resets are asserted together at power-up.
+* ``CONTROL.INTAKE_EN`` and ``CONTROL.MIN_KEPT`` are the exceptions. They are
+  1 and 3 after R0 itself. The intake loads ``qry_ready`` from ``INTAKE_EN``
+  at the end of a core reset, so it must be defined when both resets are
+  asserted together at power-up.
+* A query in flight compares its kept count with 3 when its compare edge
+  A + C is after R0, and with the value from before the reset otherwise.
 * An address can be accepted at the first edge after E0.
 * The ``core_clk`` domain keeps running: queries, normals, counters and
-  ``STATUS.LATE`` are not affected.
+  ``STATUS.LATE`` are not affected apart from the origin and ``MIN_KEPT``
+  that a query uses.
 
 A reset that is shorter than two cycles has no defined effect.

@@ -152,8 +152,20 @@ The entry ``C_xx = 131,071`` shows why the rule is stated on the rounded value:
 at ``s = 2`` it rounds to 32,768, which does not fit, so ``s = 3`` and the
 entry becomes 16,384.
 
-A query with ``n < 3`` is degenerate. Its matrix still passes through the
+A query with ``n < max(3, MIN_KEPT)`` is degenerate, where ``MIN_KEPT`` is
+bits 12:8 of the ``CONTROL`` register. Its matrix still passes through the
 engine, and the selector outputs a zero normal with the degenerate flag set.
+Release 1.1 compares ``n`` with the constant three.
+
+The compare register ``product_degenerate`` samples ``n`` and ``MIN_KEPT``
+once for each query, at the edge at which the former loads the products of
+the query's last group. That edge follows the query's last read by a fixed
+number of cycles, so its offset from acceptance grows with the number of read
+cycles and, unlike the latency L, differs between queries. The interface
+specification (section Minimum kept count) gives the offset for each build and
+the rule for a write. A query with two valid neighbors or fewer can wait one or
+two cycles more behind the previous query, but it keeps at most two neighbors
+and is degenerate at every value of ``MIN_KEPT``.
 
 The scaled matrix waits in a two-entry holding buffer and enters the engine at
 offset E F, which is always a frame boundary. A one-frame query is ready as
@@ -319,6 +331,14 @@ The AXI4-Lite slave and its registers are on ``cfg_clk``. The event counters
 and the late-normal status bit are in the ``core_clk`` domain beside the events
 that they count, are cleared by ``core_rst_n``, and are read by the slave over
 the timed synchronous path between the two clocks.
+
+The five ``MIN_KEPT`` flops are on ``cfg_clk`` in the slave and drive the
+compare register ``product_degenerate`` on ``core_clk`` directly, as a timed
+synchronous path in the other direction. A ``core_clk`` register that samples
+at a ``cfg_clk`` edge takes the value from before that edge. Like
+``INTAKE_EN``, the field is set to its reset value 3 by the raw
+``axi_aresetn`` at the first edge that samples it low, and ``core_rst_n``
+does not touch it.
 
 Accuracy of the reference model
 -------------------------------
