@@ -67,3 +67,87 @@ S6     With both resets at their minimum length at power-up,   high      CONTROL
        CONTROL.INTAKE_EN takes its reset value one cfg_clk               cfg_clk edge that samples it low.                   periph unit test
        edge later.
 =====  ======================================================  ========  ==================================================  ==========================================
+
+Release 1.2
+-----------
+
+The release 1.2 change was reviewed in the same way by a reviewer with no part
+in it, who had the requirements, the plan's section on release 1.2, the
+specification, the patches in ``eco/``, the sign-off configuration of the ECO
+and its scripts as far as they were written. E1 and E2 were found in the plan
+before the change was made. E3 to E9 were found on the change itself, with the
+patched copy's bench, copies of the patched RTL that each carried one
+deliberate change and were then discarded, and a short OpenROAD session. The
+``MIN_KEPT`` rows of the specification, its reset and its byte lane held in
+every case that was worked. A row that is still open names the run that will
+close it.
+
+=====  ======================================================  ========  ==================================================  ==========================================
+id     failing case                                            severity  fix, or reason for none                             covered by
+=====  ======================================================  ========  ==================================================  ==========================================
+E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        hold by class at global route and after
+       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     extraction in
+       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     ``runs/r15_release_1_2.rst``, and the ECO
+       and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        sign-off's slack at FF in both modes. Open
+       that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the one detailed       until that run.
+                                                                         route.
+E2     The register run breaks on the patched RTL. CONTROL     medium    The model, the case generator and its cases change  the patched bench on RTL and both ECO
+       reads 0x301 after reset, and the write of 0xFFFFFFFE              with the RTL and the bench in the ``eco/`` patch.   netlists within 40 s, and the mutant and
+       with strobes 1110 sets ``MIN_KEPT`` to 31, so every               Each case header carries its kept count, and the    coverage bars on the patched copy. On RTL
+       later normal is degenerate against a model that fixes             ``registers`` and ``axi_reset`` runs take the       all twelve runs pass in 21 s, mutants and
+       the threshold at three.                                           field's cases.                                      coverage pass. The netlists are open until
+                                                                                                                             the ECO's run.
+E3     ``signoff/natrolite_sne_eco.toml`` has no ``[frozen]``  high      Open. A ``[frozen]`` table starts from release      ``signoff run --only frozen`` on the ECO's
+       table, so sign-off's frozen check is not applicable               1.1's final database and keeps ports, pins, pin     database. Open.
+       ("the configuration freezes nothing"). The ECO could              order, outline, placement and clock tree. Its
+       move or remove any cell of release 1.1, or add sinks              exceptions, each with a reason, are the removed
+       to any clock net, and still pass.                                 compare cells, the fillers that the ECO removes
+                                                                         and places again, and the five new sinks of the
+                                                                         chosen leaf. Goals bound cells_added and
+                                                                         nets_rerouted.
+E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Open. The ``core_reset`` run writes ``MIN_KEPT`` =  ``core_reset`` on the patched copy and on
+       from 3, so the rule that core_rst_n does not touch the            2 through byte lane 1 before its resets and reads   the changed copy. Open.
+       field is untested. A copy of the patched RTL whose                CONTROL after each. The value 2 gives every normal
+       field is also set to 3 by core_rst_n passes all twelve            as 3 does, and that run fails on the changed copy
+       runs. Fifteen other single changes to the field                   (0x301 read, 0x201 expected) and passes on the
+       (compare, byte lane, reset source and value, one-edge             patched RTL.
+       shifts on either clock, four-bit and saturated values)
+       each fail at least one run.
+E5     The route step's list of rerouted nets                  medium    Open. The step reads the wires through the Python   An OpenROAD session on an unchanged
+       (``flow/eco_route.tcl``) compares each wire's                     API, where ``getLength`` returns a number,          two-net block flags 2 of 2 nets. The ECO
+       ``getLength``, which the installed OpenROAD returns as            compares shapes rather than the encoding, and       route step's list in
+       a pointer string (``_..._p_uint64_t``) that is new on             stops on a rerouted clock net other than the leaf   ``runs/r15_release_1_2.rst``. Open.
+       every call, and its ``count``, which also changes when            that took the new flops.
+       a clock net loses its taper marks. Two reads of an
+       unchanged wire differ, so every routed net, clock nets
+       included, is listed as rerouted, and the ECO cannot
+       show that it rerouted no clock net beyond the leaf.
+E6     The ECO repairs setup and hold on its new nets but      medium    Open. ``repair_design`` runs on the ECO's scope at  sign-off's electrical check on the ECO's
+       never slew or capacitance. Each new flop takes the                global route, before the hold repair, and the step  database. Open.
+       drive of its synthesized DFFHQN, and the QN of SDFHx1             reports the slew and length of each new net.
+       at SS reaches the 320 ps Liberty limit at about 28 fF
+       (272 ps at 23 fF, 535 ps at 46 fF). That is about 150
+       um of wire at the platform's 0.17 fF/um, and every
+       ``MIN_KEPT`` net runs from the AXI slave at the bottom
+       edge to the count compare beside the matrix former.
+E7     Neither CI nor ``make signoff`` runs release 1.2.       medium    Open until the ECO script lands. CI builds the      the logs of ``scripts/ci.sh`` and ``make
+       ``scripts/ci.sh`` judges only                                     patched copy and runs its model tests,              signoff``. Open.
+       ``signoff/natrolite_sne.toml``, so the patched copy's             ``tests/run_lanes2.sh`` and
+       bench, model tests and two-lane bench run on no                   ``lock,design,bench,coverage,mutants`` of the ECO
+       landing, and ``make signoff`` neither builds the ECO              configuration (5 minutes on three threads). ``make
+       nor runs its sign-off configuration.                              signoff`` adds the ECO, its final stage and its
+                                                                         sign-off.
+E8     The two-lane bench never aims a change of ``MIN_KEPT``  low       Open. The two-lane build also aims at one-frame     ``tests/run_lanes2.sh`` on the patched
+       at a one-frame query, because ``boundary_target``                 queries, at S = E - 1, E and E + 1. A probe of the  copy. Open.
+       passes by every query whose compare edge is open by               compare edge in all twelve runs of both builds
+       one cycle. With S = A + 10 + ceil(V/2), the                       agrees with the specification for every query with
+       specification's outcomes at S = E - 1 (old), S = E                three or more valid neighbors: 1,314 queries on
+       (either) and S = E + 1 (new) are judged only where                one lane at 10 + V, and on two lanes 409 two-frame
+       traffic happens to land.                                          queries at 10 + V and 1,025 one-frame queries at S
+                                                                         or S + 1 (every even V at S + 1).
+E9     A comment that ``eco/01_rtl.patch`` adds to             low       Open. The comment is reworded in the patch.         ``axi_reset``, whose aimed query with its
+       ``sne_axi_regs`` says that the count compare sees 3                                                                   compare edge at R0 keeps the old value.
+       from the first edge that samples ``axi_aresetn`` low.
+       The compare at R0 takes the old value, as the
+       specification states, and sees 3 from R0 + 1.
+=====  ======================================================  ========  ==================================================  ==========================================
