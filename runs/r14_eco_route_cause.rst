@@ -24,7 +24,7 @@ violations, iteration 0    74 (Metal Spacing, 41 on M1,     0
 violations, iteration 1    74, 13 min 13 s                  not run (nothing to mend)
 end                        DRT-1231 on event_pulse[1]/D     0 violations, database written
                            in iteration 2
-nets whose wires changed   not written                      none in shape count or length
+nets whose wires changed   not written                      none (``flow/eco_rerouted.py``)
 peak memory                27.6 GB                          26.9 GB
 =========================  ===============================  ===============================
 
@@ -56,8 +56,11 @@ has no wires: in trial 2 no net changed its geometry. The router writes every
 wire back, and the 22 clock nets lose their taper marks in the process (the
 encoded wire is shorter, the shapes are the same). A new wire that the ECO
 routes beside a clock trunk is held to the default spacing, not the double
-one. The step lists every net whose shape count or length changed, and
-every clock net among them.
+one. ``flow/eco_rerouted.py`` then compares every net's segments and vias
+with release 1.1's final database, lists the nets that changed, and fails
+if a clock net changed without gaining or losing a pin. It was seen to fail
+on a copy of trial 2's database with the wire of one ``cfg_clk`` leaf net
+removed.
 
 Not checked
 -----------
