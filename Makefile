@@ -43,7 +43,7 @@ FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 .PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes views image map clean \
-  eco-tree eco-synth eco-cones FORCE
+  eco-tree eco-synth eco-cones eco-field eco-field-check eco-final eco-views FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -146,6 +146,85 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.inputs
 	fi
 	cp $(call RESULTS,base)/5_route.odb $@
 
+# Release 1.2 field ECO on release 1.1's final database
+# The patched RTL's synthesis is eco/1_2_yosys.v. flow/eco_plan.py finds the
+# registers whose next state changed and writes their cones, and each step of
+# flow/eco_field.tcl runs in a session of its own and writes its database to
+# the eco variant, so that the base results stay as they are. The steps end
+# at the global routes: the detailed route follows on eco_grt.odb.
+ECO_FIELD_START ?= $(call RESULTS,base)
+ECO_FIELD_DIR := $(call RESULTS,eco)
+ECO_FIELD_LOGS := $(BUILD_DIR)/logs/asap7/$(DESIGN)/eco
+ECO_FIELD_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/eco/vars.sh && \
+  NATROLITE_ECO_FIELD_STEP=$(1) NATROLITE_ECO_PLAN=$(ECO_FIELD_DIR)/eco_plan.tcl \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco_field.tcl 2>&1 | \
+  tee $(ECO_FIELD_LOGS)/eco_field_$(1).log'
+
+eco-field: $(ECO_FIELD_DIR)/eco_grt.odb
+
+$(ECO_FIELD_DIR)/eco_plan.tcl: $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v flow/eco_plan.py
+	mkdir -p $(ECO_FIELD_LOGS)
+	rm -f $@
+	bash -o pipefail -c 'python3 flow/eco_plan.py $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v \
+	  --plan $@ --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" | \
+	  tee $(ECO_FIELD_LOGS)/eco_plan.log'
+
+$(ECO_FIELD_DIR)/eco_patch.odb: $(ECO_FIELD_DIR)/eco_plan.tcl $(ECO_FIELD_START)/6_final.odb flow/eco_field.tcl
+	$(call ORFS,eco,vars)
+	mkdir -p $(ECO_FIELD_LOGS) $(BUILD_DIR)/reports/asap7/$(DESIGN)/eco
+	rm -f $@ $(ECO_FIELD_DIR)/eco_place.odb $(ECO_FIELD_DIR)/eco_grt.odb
+	cp $(ECO_FIELD_START)/6_final.odb $(ECO_FIELD_DIR)/eco_start.odb
+	cp $(ECO_FIELD_START)/6_final.sdc $(ECO_FIELD_DIR)/eco_start.sdc
+	$(call ECO_FIELD_SESSION,patch)
+
+$(ECO_FIELD_DIR)/eco_place.odb: $(ECO_FIELD_DIR)/eco_patch.odb
+	rm -f $@
+	$(call ECO_FIELD_SESSION,place)
+
+$(ECO_FIELD_DIR)/eco_grt.odb: $(ECO_FIELD_DIR)/eco_place.odb
+	rm -f $@
+	$(call ECO_FIELD_SESSION,route)
+
+# Inputs that other stages build
+$(call RESULTS,base)/1_2_yosys.v: $(BUILD_DIR)/synth.odb ;
+$(call RESULTS,base)/6_final.odb: $(BUILD_DIR)/final.gds ;
+$(call RESULTS,eco)/1_2_yosys.v: $(BUILD_DIR)/eco/synth.odb ;
+
+# Route the ECO in detail, fill, report and write its GDS
+# flow/eco_rerouted.py lists the nets whose wires differ from release 1.1's
+# and stops the stage if a clock net changed without a new pin.
+ECO_ROUTE_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/eco/vars.sh && \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco_route.tcl 2>&1 | \
+  tee $(ECO_FIELD_LOGS)/eco_route.log'
+eco-final: $(ECO_FIELD_DIR)/6_final.gds
+
+$(ECO_FIELD_DIR)/5_route.odb: $(ECO_FIELD_DIR)/eco_grt.odb flow/eco_route.tcl flow/eco_rerouted.py
+	rm -f $@ $(ECO_FIELD_DIR)/6_*
+	cp $(ECO_FIELD_START)/6_final.sdc $(ECO_FIELD_DIR)/5_route.sdc
+	$(ECO_ROUTE_SESSION)
+	bash -o pipefail -c 'openroad -python -no_splash -exit flow/eco_rerouted.py $(ECO_FIELD_START)/6_final.odb $@ 2>&1 | \
+	  tee $(ECO_FIELD_LOGS)/eco_rerouted.log' || { mv $@ $@.failed; exit 1; }
+
+$(ECO_FIELD_DIR)/6_final.gds: $(ECO_FIELD_DIR)/5_route.odb
+	$(call ORFS,eco,do-finish)
+	$(call ORFS,eco,do-gds)
+
+# Check the new flops and chain 7 in a netlist of eco_grt.odb, then check
+# that the release's own netlist fails the same check
+ECO_FIELD_CHECK := build/eco_field_check
+ECO_FIELD_CHECK_ARGS = --patched $(ECO_FIELD_DIR)/1_2_yosys.v --released $(ECO_FIELD_START)/1_2_yosys.v \
+  --released-layout $(ECO_FIELD_START)/6_final.v --chain 7 --work $(ECO_FIELD_CHECK)
+eco-field-check: $(ECO_FIELD_DIR)/eco_grt.odb
+	mkdir -p $(ECO_FIELD_CHECK)
+	NETLIST_DB=$< NETLIST_FILE=$(ECO_FIELD_CHECK)/eco_grt.v openroad -no_splash -exit scripts/write_netlist.tcl
+	python3 scripts/check_eco_field.py $(ECO_FIELD_CHECK)/eco_grt.v $(ECO_FIELD_CHECK_ARGS)
+	if python3 scripts/check_eco_field.py $(ECO_FIELD_START)/6_final.v $(ECO_FIELD_CHECK_ARGS) \
+	    > $(ECO_FIELD_CHECK)/release.log 2>&1; then \
+	  echo "check_eco_field passed the release's netlist, which lacks the new flops"; exit 1; \
+	fi
+	grep -E "FAIL" $(ECO_FIELD_CHECK)/release.log
+	@echo "check_eco_field fails on the release's netlist, as it should"
+
 # Metal fill, final report and GDS
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
 	@echo "Final stage of $(DESIGN)"
@@ -191,13 +270,20 @@ eco-views: VIEWS_VARIANT = eco
 eco-views: $(call RESULTS,eco)/6_final.gds
 	$(write_views)
 
-# Judge the final layout in both modes, record the figures and run the
-# project's own checks. Both parts run whatever the verdict of the first.
+# Judge release 1.1's layout and then the ECO's, record the figures and run
+# the project's own checks on both. Every part runs whatever the verdicts
+# before it, and the last lines give both verdicts.
 signoff: $(BUILD_DIR)/final.gds
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN).toml --record -j $(NUM_CORES) 2>&1 | tee build/signoff/$(DESIGN).log; \
-	  bash scripts/own_checks.sh; \
-	  tail -n 1 build/signoff/$(DESIGN).log
+	  bash scripts/own_checks.sh base 2>&1 | tee build/signoff/own_checks_base.log; \
+	  $(MAKE) --no-print-directory eco-final NUM_CORES=$(NUM_CORES) 2>&1 | tee build/signoff/eco_build.log; \
+	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(NUM_CORES) 2>&1 | tee build/signoff/$(DESIGN)_eco.log; \
+	  bash scripts/own_checks.sh eco 2>&1 | tee build/signoff/own_checks_eco.log; \
+	  echo "release 1.1: $$(tail -n 1 build/signoff/$(DESIGN).log)"; \
+	  echo "release 1.1 own checks: $$(tail -n 1 build/signoff/own_checks_base.log)"; \
+	  echo "release 1.2: $$(tail -n 1 build/signoff/$(DESIGN)_eco.log)"; \
+	  echo "release 1.2 own checks: $$(tail -n 1 build/signoff/own_checks_eco.log)"
 
 # Time the scan enable tree of the final database with the SS parasitics of sign-off
 scan-enable-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/scan_enable_report.tcl
