@@ -27,7 +27,7 @@ index ff671b3..215b79e 100644
      .status_clear    (status_clear),
      .query_count     (query_count),
 diff --git a/rtl/sne_axi_regs.sv b/rtl/sne_axi_regs.sv
-index 89d1159..3540dd5 100644
+index 89d1159..de16698 100644
 --- a/rtl/sne_axi_regs.sv
 +++ b/rtl/sne_axi_regs.sv
 @@ -31,6 +31,7 @@ module sne_axi_regs #(
@@ -46,13 +46,14 @@ index 89d1159..3540dd5 100644
    logic [31:0] shadow_xy;
    logic [15:0] shadow_z;
    logic [47:0] active_origin;
-@@ -175,6 +177,19 @@ module sne_axi_regs #(
+@@ -175,6 +177,20 @@ module sne_axi_regs #(
  
    assign intake_enable = control_intake;
  
 +  // Update minimum neighbor count
-+  // MIN_KEPT is set to 3 by the raw reset, like INTAKE_EN, so the count
-+  // compare in the core sees 3 from the first edge that samples axi_aresetn low.
++  // MIN_KEPT is set to 3 by the raw reset, like INTAKE_EN. The count compare
++  // in the core still takes the old value at the first edge that samples
++  // axi_aresetn low, and sees 3 from the next core_clk edge.
 +  always_ff @(posedge clk) begin
 +    if (!rst_pin_n) begin
 +      control_min_kept <= 5'd3;
@@ -66,7 +67,7 @@ index 89d1159..3540dd5 100644
    // Write shadow origin
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -224,7 +239,7 @@ module sne_axi_regs #(
+@@ -224,7 +240,7 @@ module sne_axi_regs #(
        WORD_ID: read_value = ID_VALUE;
        WORD_PARAMS: read_value = PARAMS_VALUE;
        WORD_LATENCY: read_value = LATENCY_VALUE;
