@@ -105,14 +105,14 @@ E3     ``signoff/natrolite_sne_eco.toml`` has no ``[frozen]``  high      Open. A
                                                                          and places again, and the five new sinks of the
                                                                          chosen leaf. Goals bound cells_added and
                                                                          nets_rerouted.
-E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Open. The ``core_reset`` run writes ``MIN_KEPT`` =  ``core_reset`` on the patched copy and on
-       from 3, so the rule that core_rst_n does not touch the            2 through byte lane 1 before its resets and reads   the changed copy. Open.
-       field is untested. A copy of the patched RTL whose                CONTROL after each. The value 2 gives every normal
-       field is also set to 3 by core_rst_n passes all twelve            as 3 does, and that run fails on the changed copy
-       runs. Fifteen other single changes to the field                   (0x301 read, 0x201 expected) and passes on the
-       (compare, byte lane, reset source and value, one-edge             patched RTL.
-       shifts on either clock, four-bit and saturated values)
-       each fail at least one run.
+E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Closed. The ``core_reset`` run sets ``MIN_KEPT``    ``core_reset`` in the sign-off bench of
+       from 3, so the rule that core_rst_n does not touch the            to 2 by a write of 0xFFFFE2FE with strobes 0010     the ECO configuration (12 of 12 runs pass,
+       field is untested. A copy of the patched RTL whose                before its eleven core resets, and reads CONTROL    with mutants and coverage) and in
+       field is also set to 3 by core_rst_n passes all twelve            after each, expecting 0x201. The value 2 judges     ``tests/run_lanes2.sh`` on the patched
+       runs. Fifteen other single changes to the field                   every query as 3 does. The copy whose field is      copy. On the changed copy only
+       (compare, byte lane, reset source and value, one-edge             also set to 3 by core_rst_n fails that run alone    ``core_reset`` fails.
+       shifts on either clock, four-bit and saturated values)            (0x301 read, 0x201 expected), and the patched RTL
+       each fail at least one run.                                       passes it.
 E5     The route step's list of rerouted nets                  medium    Open. The step reads the wires through the Python   An OpenROAD session on an unchanged
        (``flow/eco_route.tcl``) compares each wire's                     API, where ``getLength`` returns a number,          two-net block flags 2 of 2 nets. The ECO
        ``getLength``, which the installed OpenROAD returns as            compares shapes rather than the encoding, and       route step's list in
@@ -137,17 +137,18 @@ E7     Neither CI nor ``make signoff`` runs release 1.2.       medium    Open un
        landing, and ``make signoff`` neither builds the ECO              configuration (5 minutes on three threads). ``make
        nor runs its sign-off configuration.                              signoff`` adds the ECO, its final stage and its
                                                                          sign-off.
-E8     The two-lane bench never aims a change of ``MIN_KEPT``  low       Open. The two-lane build also aims at one-frame     ``tests/run_lanes2.sh`` on the patched
-       at a one-frame query, because ``boundary_target``                 queries, at S = E - 1, E and E + 1. A probe of the  copy. Open.
-       passes by every query whose compare edge is open by               compare edge in all twelve runs of both builds
-       one cycle. With S = A + 10 + ceil(V/2), the                       agrees with the specification for every query with
-       specification's outcomes at S = E - 1 (old), S = E                three or more valid neighbors: 1,314 queries on
-       (either) and S = E + 1 (new) are judged only where                one lane at 10 + V, and on two lanes 409 two-frame
-       traffic happens to land.                                          queries at 10 + V and 1,025 one-frame queries at S
-                                                                         or S + 1 (every even V at S + 1).
-E9     A comment that ``eco/01_rtl.patch`` adds to             low       Open. The comment is reworded in the patch.         ``axi_reset``, whose aimed query with its
-       ``sne_axi_regs`` says that the count compare sees 3                                                                   compare edge at R0 keeps the old value.
-       from the first edge that samples ``axi_aresetn`` low.
-       The compare at R0 takes the old value, as the
+E8     The two-lane bench never aims a change of ``MIN_KEPT``  low       Closed. With two lanes, aimed ``MIN_KEPT`` writes   ``tests/run_lanes2.sh`` on the patched
+       at a one-frame query, because ``boundary_target``                 and AXI resets also take one-frame queries and      copy, 11 of 11 runs pass. ``registers``
+       passes by every query whose compare edge is open by               count their hits apart, by S less the cfg_clk       aims nine writes, which meet one-frame
+       one cycle. With S = A + 10 + ceil(V/2), the                       edge. The ``axi_reset`` run makes six aimed resets  queries at S = E + 1, E and E - 1 once
+       specification's outcomes at S = E - 1 (old), S = E                on two lanes instead of three. A copy whose         each and two-frame compare edges twice
+       (either) and S = E + 1 (new) are judged only where                compare sees the field one core_clk edge late       each. ``axi_reset`` meets each of the six
+       traffic happens to land.                                          fails at a one-frame query with S = E + 1, and a    cases once.
+                                                                         copy whose field takes a write one cfg_clk edge
+                                                                         early fails at S = E - 1.
+E9     A comment that ``eco/01_rtl.patch`` adds to             low       Closed. The comment in ``eco/01_rtl.patch`` now     ``axi_reset``, whose aimed query with its
+       ``sne_axi_regs`` says that the count compare sees 3               says that the compare still takes the old value at  compare edge at R0 keeps the old value.
+       from the first edge that samples ``axi_aresetn`` low.             R0 and sees 3 from the next core_clk edge. No
+       The compare at R0 takes the old value, as the                     logic changed.
        specification states, and sees 3 from R0 + 1.
 =====  ======================================================  ========  ==================================================  ==========================================
