@@ -42,7 +42,7 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report hold-classes views image map clean FORCE
+.PHONY: synth floorplan place ci-place cts route eco eco-field final signoff scan-enable-report hold-classes views image map clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -144,6 +144,45 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMP_DIR)/eco.inputs
 	  cp $(BUILD_DIR)/routed.odb $(call RESULTS,base)/5_route.odb; \
 	fi
 	cp $(call RESULTS,base)/5_route.odb $@
+
+# Release 1.2 field ECO on release 1.1's final database
+# The patched RTL's synthesis is eco/1_2_yosys.v. flow/eco_plan.py finds the
+# registers whose next state changed and writes their cones, and each step of
+# flow/eco_field.tcl runs in a session of its own and writes its database to
+# the eco variant, so that the base results stay as they are. The steps end
+# at the global routes: the detailed route follows on eco_grt.odb.
+ECO_FIELD_START ?= $(call RESULTS,base)
+ECO_FIELD_DIR := $(call RESULTS,eco)
+ECO_FIELD_LOGS := $(BUILD_DIR)/logs/asap7/$(DESIGN)/eco
+ECO_FIELD_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/eco/vars.sh && \
+  NATROLITE_ECO_FIELD_STEP=$(1) NATROLITE_ECO_PLAN=$(ECO_FIELD_DIR)/eco_plan.tcl \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco_field.tcl 2>&1 | \
+  tee $(ECO_FIELD_LOGS)/eco_field_$(1).log'
+
+eco-field: $(ECO_FIELD_DIR)/eco_grt.odb
+
+$(ECO_FIELD_DIR)/eco_plan.tcl: $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v flow/eco_plan.py
+	mkdir -p $(ECO_FIELD_LOGS)
+	rm -f $@
+	bash -o pipefail -c 'python3 flow/eco_plan.py $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v \
+	  --plan $@ --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" | \
+	  tee $(ECO_FIELD_LOGS)/eco_plan.log'
+
+$(ECO_FIELD_DIR)/eco_patch.odb: $(ECO_FIELD_DIR)/eco_plan.tcl $(ECO_FIELD_START)/6_final.odb flow/eco_field.tcl
+	$(call ORFS,eco,vars)
+	mkdir -p $(ECO_FIELD_LOGS) $(BUILD_DIR)/reports/asap7/$(DESIGN)/eco
+	rm -f $@ $(ECO_FIELD_DIR)/eco_place.odb $(ECO_FIELD_DIR)/eco_grt.odb
+	cp $(ECO_FIELD_START)/6_final.odb $(ECO_FIELD_DIR)/eco_start.odb
+	cp $(ECO_FIELD_START)/6_final.sdc $(ECO_FIELD_DIR)/eco_start.sdc
+	$(call ECO_FIELD_SESSION,patch)
+
+$(ECO_FIELD_DIR)/eco_place.odb: $(ECO_FIELD_DIR)/eco_patch.odb
+	rm -f $@
+	$(call ECO_FIELD_SESSION,place)
+
+$(ECO_FIELD_DIR)/eco_grt.odb: $(ECO_FIELD_DIR)/eco_place.odb
+	rm -f $@
+	$(call ECO_FIELD_SESSION,route)
 
 # Metal fill, final report and GDS
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
