@@ -42,7 +42,7 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco eco-field final signoff scan-enable-report hold-classes views image map clean FORCE
+.PHONY: synth floorplan place ci-place cts route eco eco-field eco-field-check final signoff scan-enable-report hold-classes views image map clean FORCE
 FORCE:
 
 synth: $(BUILD_DIR)/synth.odb
@@ -183,6 +183,22 @@ $(ECO_FIELD_DIR)/eco_place.odb: $(ECO_FIELD_DIR)/eco_patch.odb
 $(ECO_FIELD_DIR)/eco_grt.odb: $(ECO_FIELD_DIR)/eco_place.odb
 	rm -f $@
 	$(call ECO_FIELD_SESSION,route)
+
+# Check the new flops and chain 7 in a netlist of eco_grt.odb, then check
+# that the release's own netlist fails the same check
+ECO_FIELD_CHECK := build/eco_field_check
+ECO_FIELD_CHECK_ARGS = --patched $(ECO_FIELD_DIR)/1_2_yosys.v --released $(ECO_FIELD_START)/1_2_yosys.v \
+  --released-layout $(ECO_FIELD_START)/6_final.v --chain 7 --work $(ECO_FIELD_CHECK)
+eco-field-check: $(ECO_FIELD_DIR)/eco_grt.odb
+	mkdir -p $(ECO_FIELD_CHECK)
+	NETLIST_DB=$< NETLIST_FILE=$(ECO_FIELD_CHECK)/eco_grt.v openroad -no_splash -exit scripts/write_netlist.tcl
+	python3 scripts/check_eco_field.py $(ECO_FIELD_CHECK)/eco_grt.v $(ECO_FIELD_CHECK_ARGS)
+	if python3 scripts/check_eco_field.py $(ECO_FIELD_START)/6_final.v $(ECO_FIELD_CHECK_ARGS) \
+	    > $(ECO_FIELD_CHECK)/release.log 2>&1; then \
+	  echo "check_eco_field passed the release's netlist, which lacks the new flops"; exit 1; \
+	fi
+	grep -E "FAIL" $(ECO_FIELD_CHECK)/release.log
+	@echo "check_eco_field fails on the release's netlist, as it should"
 
 # Metal fill, final report and GDS
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
