@@ -20,10 +20,12 @@ proc say {message} {
   flush $::report
 }
 
-# Ledger of the ECO, kept across the sessions
+# Keep a ledger of the changes across the sessions
+# Each line names its step, and a step drops the lines of its own and later
+# steps from an earlier run.
 proc ledger_add {args} {
   set file [open $::ledger_file a]
-  puts $file [list {*}$args]
+  puts $file [list $::step {*}$args]
   close $file
 }
 
@@ -34,12 +36,32 @@ proc ledger {kind} {
   }
   set file [open $::ledger_file]
   foreach line [split [read $file] "\n"] {
-    if {[lindex $line 0] eq $kind} {
-      lappend found [lrange $line 1 end]
+    if {[lindex $line 1] eq $kind} {
+      lappend found [lrange $line 2 end]
     }
   }
   close $file
   return $found
+}
+
+proc ledger_restart {} {
+  set order [lsearch -exact {patch place route} $::step]
+  set kept {}
+  if {[file exists $::ledger_file]} {
+    set file [open $::ledger_file]
+    foreach line [split [string trim [read $file]] "\n"] {
+      set index [lsearch -exact {patch place route} [lindex $line 0]]
+      if {$index >= 0 && $index < $order} {
+        lappend kept $line
+      }
+    }
+    close $file
+  }
+  set file [open $::ledger_file w]
+  foreach line $kept {
+    puts $file $line
+  }
+  close $file
 }
 
 # Instance names keep the escaped brackets of the netlist reader
@@ -83,7 +105,9 @@ proc is_filler {inst} {
 }
 
 # Read the constraints with the budgets measured on the present wires
-# The SDC is sourced at the top level, where the hold repair finds its port lists.
+# The port budgets count from the mean clock arrival, so the wires are
+# estimated first. The SDC is sourced at the top level, where the hold repair
+# finds its port lists.
 proc read_constraints {} {
   set ::clock_tree_built 1
   uplevel #0 [list source $::env(NATROLITE_SDC)]
@@ -118,6 +142,7 @@ proc report_classes {title} {
           set slack [get_property $path slack]
           if {$worst eq "" || $slack < $worst} {
             set worst $slack
+            set endpoint [get_full_name [get_property $path endpoint]]
           }
           if {$slack < 0} {
             incr negative
@@ -126,8 +151,8 @@ proc report_classes {title} {
         if {$worst eq ""} {
           say [format "%-14s %-5s %-5s %-12s no path" $title $check $corner $name]
         } else {
-          say [format "%-14s %-5s %-5s %-12s %7.1f ps, %5d endpoints, %d under 0" \
-            $title $check $corner $name $worst [llength $paths] $negative]
+          say [format "%-14s %-5s %-5s %-12s %7.1f ps, %5d endpoints, %d under 0, worst at %s" \
+            $title $check $corner $name $worst [llength $paths] $negative $endpoint]
         }
       }
     }
@@ -434,11 +459,12 @@ proc distance {first second} {
 }
 
 # Patch the netlist
+ledger_restart
+
 if {$step eq "patch"} {
-  file delete $ledger_file
   set net_changes {}
-  read_constraints
   start_global_route
+  read_constraints
   report_classes "release 1.1"
 
   # Find the cfg_clk leaf nets and what they clock
@@ -730,9 +756,14 @@ if {$step eq "patch"} {
   }
   say [format "leaf %s, %.1f um from the new flops' place (%.1f, %.1f) um" [$leaf getName] \
     [expr {[distance $leaf_place $wanted] / 1000.0}] [expr {[lindex $wanted 0] / 1000.0}] [expr {[lindex $wanted 1] / 1000.0}]]
+  # Pull each new flop three quarters of the way to the leaf's flops, since
+  # every micron of new leaf wire delays the clock of the leaf's own flops.
   foreach inst $new_flops {
     attach $inst CLK $leaf
-    dict lappend neighbours $inst [list place {*}$leaf_place] [list place {*}$leaf_place]
+    set others [llength [dict get $neighbours $inst]]
+    for {set count 0} {$count < 3 * $others} {incr count} {
+      dict lappend neighbours $inst [list place {*}$leaf_place]
+    }
   }
   set positions [spread $neighbours $positions 20]
 
@@ -905,7 +936,6 @@ if {$step eq "place"} {
 }
 
 # Route the changed nets globally, repair timing and route them again
-read_constraints
 set leaf_name [lindex [ledger leaf] 0 0]
 set leaf [$block findNet $leaf_name]
 set new_cells {}
@@ -933,6 +963,7 @@ set clocks_before [clock_connections]
 # Time the patched design on its global routes
 set patched [concat [lmap entry [ledger net] {lindex $entry 0}] [cell_nets $new_cells]]
 start_global_route
+read_constraints
 report_classes "after patch"
 end_global_route
 
@@ -1081,8 +1112,8 @@ if {[llength $changed_clocks] > 0} {
 }
 
 # Time the result with the specification's constraints
-read_constraints
 estimate_parasitics -global_routing
+read_constraints
 report_classes "after repair"
 check_placement -verbose
 
