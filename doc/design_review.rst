@@ -87,7 +87,7 @@ id     failing case                                            severity  fix, or
 =====  ======================================================  ========  ==================================================  ==========================================
 E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        hold by class at global route and after
        registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     extraction in
-       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     ``runs/r15_release_1_2.rst``, and the ECO
+       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     ``runs/r16_release_1_2.rst``, and the ECO
        and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        sign-off's slack at FF in both modes. Open
        that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the one detailed       until that run.
                                                                          route.
@@ -116,7 +116,7 @@ E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Closed.
 E5     The route step's list of rerouted nets                  medium    Open. The step reads the wires through the Python   An OpenROAD session on an unchanged
        (``flow/eco_route.tcl``) compares each wire's                     API, where ``getLength`` returns a number,          two-net block flags 2 of 2 nets. The ECO
        ``getLength``, which the installed OpenROAD returns as            compares shapes rather than the encoding, and       route step's list in
-       a pointer string (``_..._p_uint64_t``) that is new on             stops on a rerouted clock net other than the leaf   ``runs/r15_release_1_2.rst``. Open.
+       a pointer string (``_..._p_uint64_t``) that is new on             stops on a rerouted clock net other than the leaf   ``runs/r16_release_1_2.rst``. Open.
        every call, and its ``count``, which also changes when            that took the new flops.
        a clock net loses its taper marks. Two reads of an
        unchanged wire differ, so every routed net, clock nets

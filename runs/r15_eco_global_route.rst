@@ -1,5 +1,5 @@
-Release 1.2 ECO to the global routes
-=====================================
+Run r15: release 1.2 ECO to the global routes
+==============================================
 
 ``make eco-field eco-field-check NUM_CORES=4`` ran the release 1.2 ECO on
 the final database of run r13 (release 1.1, commit c534f16), with the patched
