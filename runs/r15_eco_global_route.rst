@@ -1,7 +1,7 @@
 Run r15: release 1.2 ECO to the global routes
 ==============================================
 
-``make eco-field eco-field-check NUM_CORES=4`` ran the release 1.2 ECO on
+``make eco-field eco-field-check NUM_CORES=4`` (commit c73a806) ran the release 1.2 ECO on
 the final database of run r13 (release 1.1, commit c534f16), with the patched
 RTL's synthesis from ``make eco-synth``. The three sessions took 2 minutes
 (patch), 35 seconds (place) and 5 minutes (global route and repair). The

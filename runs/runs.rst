@@ -22,5 +22,5 @@ r11    293a15c     1        sign-off     +20.8       0               -4.6  0    
 r12    b4d600d     1        sign-off     +21.8       0               +5.8  0         0        13,293            r12_hold_closure.rst
 r13    c534f16     1        sign-off     +21.8       0               +5.8  0         0        13,293            r13_release.rst
 r14    c534f16     1        ECO route                                                    0                          r14_eco_route_cause.rst
-r15    2abca95     1        ECO to GRT   -5.2                        +13.4 0                            r15_eco_global_route.rst
+r15    c73a806     1        ECO to GRT   -5.2                        +13.4 0                            r15_eco_global_route.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
