@@ -291,11 +291,14 @@ scan-enable-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_
 # Time the pulse pairs of the at-speed tests on the final database at SS
 at-speed-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/at_speed_report.tcl
 
-# Hold slack by path class at one stage: HOLD_STAGE=cts, grt or final
+# Hold slack by path class at one stage: HOLD_STAGE=cts, grt or final, and
+# HOLD_VARIANT=eco for the ECO of release 1.2 (grt or final)
 HOLD_STAGE ?= final
+HOLD_VARIANT ?= base
 hold-classes:
-	bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/base/vars.sh && \
-	  HOLD_STAGE=$(HOLD_STAGE) HOLD_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)/parasitics \
+	bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(HOLD_VARIANT)/vars.sh && \
+	  HOLD_STAGE=$(HOLD_STAGE) HOLD_VARIANT=$(HOLD_VARIANT) \
+	  HOLD_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(HOLD_VARIANT)),_eco)/parasitics \
 	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/hold_classes.tcl'
 
 # Place for CI without timing repair, from the floorplan of the main build

@@ -10,8 +10,14 @@ proc fail {message} {
 
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : ""}]
 set databases {cts 4_cts.odb grt 5_1_grt.odb final 6_final.odb}
+set constraints 4_cts.sdc
+# Take the ECO's databases for release 1.2
+if {[info exists ::env(HOLD_VARIANT)] && $::env(HOLD_VARIANT) eq "eco"} {
+  set databases {grt eco_grt.odb final 6_final.odb}
+  set constraints 5_route.sdc
+}
 if {![dict exists $databases $stage]} {
-  fail "HOLD_STAGE is '$stage', not cts, grt or final"
+  fail "HOLD_STAGE is '$stage', not one of [dict keys $databases]"
 }
 set database [dict get $databases $stage]
 if {![file exists $::env(RESULTS_DIR)/$database]} {
@@ -30,7 +36,7 @@ if {$stage eq "final"} {
 
 # Load the stage and its wires
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $database 4_cts.sdc
+load_design $database $constraints
 if {$stage eq "cts"} {
   estimate_parasitics -placement
 } elseif {$stage eq "grt"} {

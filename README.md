@@ -140,22 +140,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     bash scripts/ci.sh
 
-It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants`,
-the two-lane build of the testbench, the flow through placement, `signoff run
---early` on the placed database, the floorplan check and the fault cases of the
-project's own check scripts. It ends with a line `ci: N passed, N failed`.
+It runs the reference model tests, `signoff run --only lock,design,bench,coverage,mutants`
+for release 1.1 and, on the patched tree of release 1.2, its model tests and
+the same sign-off groups under `signoff/natrolite_sne_eco.toml`, the two-lane
+build of the testbench, the flow through placement, `signoff run --early` on
+the placed database, the floorplan check and the fault cases of the project's
+own check scripts. It ends with a line `ci: N passed, N failed`.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | the flow stages, each saving its database under `build/natrolite_sne/`; `final` writes the GDS |
-| `make signoff` | the whole flow, `signoff run` in both modes with `--record`, and `scripts/own_checks.sh` |
-| `make views` | GDS, LEF, a Liberty view for each corner, netlist, SPEF, the SDC of both modes and the scan chain table in `build/natrolite_sne/views/`, then `scripts/check_views.py` on them |
+| `make signoff` | release 1.1's flow and `signoff run` with `--record`, then the ECO of release 1.2 and its `signoff run` with `--record`, then `scripts/own_checks.sh` on both final databases; the last four lines give the verdicts |
+| `make eco-tree`, `make eco-synth` | the release 1.2 tree in `build/eco/tree/` (release 1.1's sources with `eco/*.patch` applied), and its synthesis by the release's own script as flow variant `eco` |
+| `make eco-field`, `make eco-final` | the ECO on release 1.1's final database: plan, patch, placement, global route with hold repair (`flow/eco_field.tcl`), then detailed route (`flow/eco_route.tcl`), the rerouted-net check (`flow/eco_rerouted.py`), fill, final report and GDS, each step saving its database under `build/natrolite_sne/results/asap7/natrolite_sne/eco/` |
+| `make eco-field-check` | the five new flops by name and chain 7 (195 flops) in a netlist of the ECO's global-routed database, and the same check failing on release 1.1's netlist |
+| `make views`, `make eco-views` | GDS, LEF, a Liberty view for each corner, netlist, SPEF, the SDC of both modes and the scan chain table of release 1.1 in `build/natrolite_sne/views/` (release 1.2 in `views_eco/`), then `scripts/check_views.py` on them |
 | `make hold-classes HOLD_STAGE=cts`, `grt` or `final` | the worst hold slack of the port inputs, scan inputs, clock crossings and each clock's registers at the tree, on the global routes or on sign-off's extraction |
 | `make scan-enable-report` | the arrival and transition of `scan_en` at every SE pin at SS, and how long the tester must hold it around the shift and capture edges |
 | `make at-speed-report` | the endpoints, pulse spacing and worst setup slack at SS of each launch and capture clock pair of the at-speed tests, and of the paths that they leave out |
 | `bash tests/run_four_state.sh` | the four-state Icarus simulation of the control outputs after reset |
 | `bash tests/run_scan_flush.sh NETLIST` | the scan flush of every chain of a gate-level netlist (`--self-test` breaks two chains) |
-| `scripts/own_checks.sh` | the project's own checks of the final layout: four-state, scan flush, SLVT, fanout, utilization, stage use, clock tree |
+| `scripts/own_checks.sh [base\|eco]` | the project's own checks of release 1.1's or the ECO's final layout: four-state, scan flush, SLVT, fanout, utilization, stage use, clock tree |
 | `make ci-place` | placement without timing repair, for CI |
 | `python3 model/accuracy.py` | accuracy of the reference model against a double-precision eigen solver |
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench vectors from the reference model |
