@@ -23,6 +23,67 @@ foreach net [$block getNets] {
 }
 puts "ECO route: [expr {[llength $rules] / 2}] non-default rules cleared for the route"
 
+# Hold the routed clock nets as special wires
+# In r16's first route the router ripped up a cfg_clk leaf next to the new
+# cells (clknet_4_6__leaf_cfg_clk, 18 shapes) to mend a violation, although
+# no clock net may move except the leaf that gains the new flops. The router
+# never reroutes a special net and routes around its shapes, so each routed
+# clock net gets a special copy of its wire for the route, while its own wire
+# is set aside and attached again afterwards, unchanged.
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_wire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  set count 0
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          odb::dbSBox_create $swire [$shape getVia] [$point getX] [$point getY] NONE
+        } else {
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        }
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
+      }
+      incr count
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return [list $net $wire $count]
+}
+
+set held {}
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [clock_net $net]} {
+    set entry [hold_wire $net]
+    lappend held $entry
+    incr held_shapes [lindex $entry 2]
+  }
+}
+puts "ECO route: [llength $held] routed clock nets held as special wires ($held_shapes shapes)"
+
 # Route the changed nets in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log \
@@ -30,6 +91,17 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
 
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+
+# Give the held clock nets their own wires back
+foreach entry $held {
+  lassign $entry net wire
+  $net destroySWires
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    utl::error FLW 950 "ECO route: the router wrote a wire on the held clock net [$net getName]"
+  }
+  $wire attach $net
 }
 
 # Fill the rows again
