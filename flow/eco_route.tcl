@@ -29,7 +29,8 @@ puts "ECO route: [expr {[llength $rules] / 2}] non-default rules cleared for the
 # no clock net may move except the leaf that gains the new flops. The router
 # never reroutes a special net and routes around its shapes, so each routed
 # clock net gets a special copy of its wire for the route, while its own wire
-# is set aside and attached again afterwards, unchanged.
+# is set aside and attached again afterwards, unchanged. Its global route
+# guides go, because the router stops on a guide of a special net (DRT-0218).
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
     return 1
@@ -70,6 +71,7 @@ proc hold_wire {net} {
   }
   $wire detach
   $net setSpecial
+  $net clearGuides
   return [list $net $wire $count]
 }
 
