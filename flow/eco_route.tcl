@@ -23,13 +23,16 @@ foreach net [$block getNets] {
 }
 puts "ECO route: [expr {[llength $rules] / 2}] non-default rules cleared for the route"
 
-# Hold the routed clock nets as special wires
+# Hold the routed clock and port nets as special wires
 # In r16's first route the router ripped up a cfg_clk leaf next to the new
 # cells (clknet_4_6__leaf_cfg_clk, 18 shapes) to mend a violation, although
-# no clock net may move except the leaf that gains the new flops. The router
-# never reroutes a special net and routes around its shapes, so each routed
-# clock net gets a special copy of its wire for the route, while its own wire
-# is set aside and attached again afterwards, unchanged. Its global route
+# no clock net may move except the leaf that gains the new flops. In the
+# second, with the clock nets held, it ripped up the port net axi_araddr[2]
+# and could not reach its pin again (checkConnectivity, then a crash), as
+# with cfg_clk in r11. The router never reroutes a special net and routes
+# around its shapes, so each routed clock or port net gets a special copy of
+# its wire for the route, while its own wire is set aside and attached again
+# afterwards, unchanged. Its global route
 # guides go, because the router stops on a guide of a special net (DRT-0218).
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
@@ -78,13 +81,13 @@ proc hold_wire {net} {
 set held {}
 set held_shapes 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [clock_net $net]} {
+  if {[$net getWire] ne "NULL" && ([clock_net $net] || [llength [$net getBTerms]] > 0)} {
     set entry [hold_wire $net]
     lappend held $entry
     incr held_shapes [lindex $entry 2]
   }
 }
-puts "ECO route: [llength $held] routed clock nets held as special wires ($held_shapes shapes)"
+puts "ECO route: [llength $held] routed clock and port nets held as special wires ($held_shapes shapes)"
 
 # Route the changed nets in detail
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
