@@ -97,14 +97,15 @@ E2     The register run breaks on the patched RTL. CONTROL     medium    The mod
        later normal is degenerate against a model that fixes             ``registers`` and ``axi_reset`` runs take the       all twelve runs pass in 21 s, mutants and
        the threshold at three.                                           field's cases.                                      coverage pass. The netlists are open until
                                                                                                                              the ECO's run.
-E3     ``signoff/natrolite_sne_eco.toml`` has no ``[frozen]``  high      Open. A ``[frozen]`` table starts from release      ``signoff run --only frozen`` on the ECO's
-       table, so sign-off's frozen check is not applicable               1.1's final database and keeps ports, pins, pin     database. Open.
-       ("the configuration freezes nothing"). The ECO could              order, outline, placement and clock tree. Its
-       move or remove any cell of release 1.1, or add sinks              exceptions, each with a reason, are the removed
-       to any clock net, and still pass.                                 compare cells, the fillers that the ECO removes
-                                                                         and places again, and the five new sinks of the
-                                                                         chosen leaf. Goals bound cells_added and
-                                                                         nets_rerouted.
+E3     ``signoff/natrolite_sne_eco.toml`` has no ``[frozen]``  high      Fixed. The ``[frozen]`` table starts from release   ``signoff run
+       table, so sign-off's frozen check is not applicable               1.1's final database and keeps ports, pins, pin     signoff/natrolite_sne_eco.toml`` on the
+       ("the configuration freezes nothing"). The ECO could              order, outline, placement and clock tree. Its       database of attempt 1 of run r16
+       move or remove any cell of release 1.1, or add sinks              exceptions, with their reason, are the 34 removed   (``runs/r16_release_1_2.rst``).
+       to any clock net, and still pass.                                 cells and the five new flops (sign-off counts no
+                                                                         filler as a change). No goal bounds cells_added or
+                                                                         nets_rerouted yet, because no ECO route completed
+                                                                         under the clock rule to measure them against the
+                                                                         plan.
 E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Closed. The ``core_reset`` run sets ``MIN_KEPT``    ``core_reset`` in the sign-off bench of
        from 3, so the rule that core_rst_n does not touch the            to 2 by a write of 0xFFFFE2FE with strobes 0010     the ECO configuration (12 of 12 runs pass,
        field is untested. A copy of the patched RTL whose                before its eleven core resets, and reads CONTROL    with mutants and coverage) and in
@@ -113,30 +114,30 @@ E4     No run applies core_rst_n while ``MIN_KEPT`` differs    medium    Closed.
        (compare, byte lane, reset source and value, one-edge             also set to 3 by core_rst_n fails that run alone    ``core_reset`` fails.
        shifts on either clock, four-bit and saturated values)            (0x301 read, 0x201 expected), and the patched RTL
        each fail at least one run.                                       passes it.
-E5     The route step's list of rerouted nets                  medium    Open. The step reads the wires through the Python   An OpenROAD session on an unchanged
-       (``flow/eco_route.tcl``) compares each wire's                     API, where ``getLength`` returns a number,          two-net block flags 2 of 2 nets. The ECO
-       ``getLength``, which the installed OpenROAD returns as            compares shapes rather than the encoding, and       route step's list in
-       a pointer string (``_..._p_uint64_t``) that is new on             stops on a rerouted clock net other than the leaf   ``runs/r16_release_1_2.rst``. Open.
-       every call, and its ``count``, which also changes when            that took the new flops.
-       a clock net loses its taper marks. Two reads of an
+E5     The route step's list of rerouted nets                  medium    Fixed. ``flow/eco_rerouted.py`` reads each net's    On r13's database routed again with no
+       (``flow/eco_route.tcl``) compares each wire's                     segments and vias through the Python API, compares  edit (run r14) it finds no changed net, on
+       ``getLength``, which the installed OpenROAD returns as            them with release 1.1's final database, and fails   a copy with one cfg_clk leaf's wire
+       a pointer string (``_..._p_uint64_t``) that is new on             on a clock net rerouted with unchanged pins.        removed it fails, and in attempt 1 of r16
+       every call, and its ``count``, which also changes when            ``make eco-final`` stops on that failure.           it stopped the stage on
+       a clock net loses its taper marks. Two reads of an                                                                    ``clknet_4_6__leaf_cfg_clk``.
        unchanged wire differ, so every routed net, clock nets
        included, is listed as rerouted, and the ECO cannot
        show that it rerouted no clock net beyond the leaf.
-E6     The ECO repairs setup and hold on its new nets but      medium    Open. ``repair_design`` runs on the ECO's scope at  sign-off's electrical check on the ECO's
-       never slew or capacitance. Each new flop takes the                global route, before the hold repair, and the step  database. Open.
-       drive of its synthesized DFFHQN, and the QN of SDFHx1             reports the slew and length of each new net.
-       at SS reaches the 320 ps Liberty limit at about 28 fF
+E6     The ECO repairs setup and hold on its new nets but      medium    Open. No ``repair_design`` was added, because no    sign-off's electrical check on the
+       never slew or capacitance. Each new flop takes the                ECO route completed. Attempt 1 of run r16 gives     database of attempt 1 of run r16. Open.
+       drive of its synthesized DFFHQN, and the QN of SDFHx1             sign-off's electrical figures of an ECO database
+       at SS reaches the 320 ps Liberty limit at about 28 fF             without it.
        (272 ps at 23 fF, 535 ps at 46 fF). That is about 150
        um of wire at the platform's 0.17 fF/um, and every
        ``MIN_KEPT`` net runs from the AXI slave at the bottom
        edge to the count compare beside the matrix former.
-E7     Neither CI nor ``make signoff`` runs release 1.2.       medium    Open until the ECO script lands. CI builds the      the logs of ``scripts/ci.sh`` and ``make
-       ``scripts/ci.sh`` judges only                                     patched copy and runs its model tests,              signoff``. Open.
-       ``signoff/natrolite_sne.toml``, so the patched copy's             ``tests/run_lanes2.sh`` and
-       bench, model tests and two-lane bench run on no                   ``lock,design,bench,coverage,mutants`` of the ECO
-       landing, and ``make signoff`` neither builds the ECO              configuration (5 minutes on three threads). ``make
-       nor runs its sign-off configuration.                              signoff`` adds the ECO, its final stage and its
-                                                                         sign-off.
+E7     Neither CI nor ``make signoff`` runs release 1.2.       medium    Fixed. CI builds the patched copy and runs its      ``scripts/ci.sh`` (11 of 11 steps on a
+       ``scripts/ci.sh`` judges only                                     model tests and                                     clean clone of e0950ff).
+       ``signoff/natrolite_sne.toml``, so the patched copy's             ``lock,design,bench,coverage,mutants`` of the ECO
+       bench, model tests and two-lane bench run on no                   configuration. ``make signoff`` builds the ECO
+       landing, and ``make signoff`` neither builds the ECO              after release 1.1's sign-off and runs its sign-off
+       nor runs its sign-off configuration.                              and own checks. The two-lane bench on the patched
+                                                                         copy is still run by hand.
 E8     The two-lane bench never aims a change of ``MIN_KEPT``  low       Closed. With two lanes, aimed ``MIN_KEPT`` writes   ``tests/run_lanes2.sh`` on the patched
        at a one-frame query, because ``boundary_target``                 and AXI resets also take one-frame queries and      copy, 11 of 11 runs pass. ``registers``
        passes by every query whose compare edge is open by               count their hits apart, by S less the cfg_clk       aims nine writes, which meet one-frame

@@ -200,6 +200,12 @@ seven ``core_clk`` chains within one flop of each other and the ``cfg_clk``
 registers of the AXI slave on a chain of their own. The scan ports of chain 7
 are therefore timed against ``cfg_clk`` in the timing models.
 
+Release 1.2, which is not made yet (see the README), adds the five
+``MIN_KEPT`` flops of ``CONTROL`` to chain 7 on the ``cfg_clk`` leaf
+``clknet_4_7__leaf_cfg_clk``. Its ECO's global-routed database has chain 7
+at 195 flops and the other chains unchanged (run r15). No views of release
+1.2 have been written, so the table above stays that of release 1.1.
+
 ``scan_en`` is held constant in both modes of the constraints, so sign-off
 times no path from it and the flow leaves its buffer tree out of timing
 repair. The tree reaches the SE pin of every scan flop and of the nine clock

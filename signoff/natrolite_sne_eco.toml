@@ -51,13 +51,11 @@ what = "constant_output"
 names = ["nrm_data[61]", "nrm_data[62]", "nrm_data[63]"]
 reason = "bits 63:61 of the normal word are zero by the interface specification"
 
-# Release 1.2 is an ECO on release 1.1's final database. Three kinds of cell
+# Release 1.2 is an ECO on release 1.1's final database. Two kinds of cell
 # are exceptions, each for its own reason:
 # - the 34 cells of the constant compare of product_degenerate and of the old
 #   read logic of CONTROL bits 12:8, which the patch removes because the new
 #   cones replace them (flow/eco_plan.py lists them by cone);
-# - the filler and decap cells, which give way to the new cells and are placed
-#   again after the detailed route;
 # - the five MIN_KEPT flops, which join the cfg_clk leaf
 #   clknet_4_7__leaf_cfg_clk as new sinks of the clock tree.
 [frozen]
@@ -68,7 +66,6 @@ except = [
   "_37386_", "_37387_", "_37388_", "_37389_", "_37390_", "_37391_", "_37392_", "_37393_", "_37394_",
   "_37395_", "_37396_", "_37397_", "_37398_", "_37399_", "_37400_", "_37401_", "_37402_", "_37403_",
   "_37404_", "_37405_", "_37406_", "_37407_", "_37408_", "_53414_", "_53415_",
-  "FILLER_*",
   "u_axi_regs.min_kept*",
 ]
-reason = "the ECO removes the constant compare and the old CONTROL read logic that its new cones replace, moves fillers out of the new cells' way and fills the rows again, and hangs the five MIN_KEPT flops on one cfg_clk leaf"
+reason = "the ECO removes the constant compare and the old CONTROL read logic that its new cones replace, and hangs the five MIN_KEPT flops on one cfg_clk leaf"

@@ -64,13 +64,13 @@ Hold, open in release 1.0 at -4.6 ps, is closed by repairing it on the global
 routes, before the one detailed route, with 12 ps more margin for the port
 inputs, the scan inputs and the paths between the clocks, the classes that
 lost 9 to 19 ps in routing in r11 (`runs/r12_hold_closure.rst`). The ECO stage
-on the routed database found nothing to repair. It now measures the port
-budgets on its own extraction, never touches a clock net, and passes on a
-repaired database only when that is better on hold and no worse on setup.
-An ECO that adds cells to the routed block has not been routed in any trial
-(the router breaks the untouched `cfg_clk` port net), so in that case the
-stage keeps the routed database, and hold must be met before detailed
-routing.
+of release 1.1's flow on the routed database found nothing to repair.
+
+Release 1.2, which makes the degenerate threshold a register field
+(`CONTROL.MIN_KEPT`), is specified, reviewed and verified on RTL, but not
+made: its ECO on release 1.1's final database could not be routed under the
+rule that no clock net moves except the leaf of the new flops (section
+Release 1.2 below).
 
 Two items stay listed in `signoff/pending` as the project's own: the control
 mutants 91 and 102, which the sign-off bench does not kill (the mutant bar
@@ -132,6 +132,40 @@ to `--seed 4`, and every draw was clean. By `scripts/drc_windows.py`, the
 five draws judged 237 of the 437 windows (365 lie outside the notch). The
 rest of the die, the banks' area most of all, has not been read by the deck
 (`runs/r13_release.rst`).
+
+## Release 1.2 (not made)
+
+Release 1.2 adds `MIN_KEPT`, CONTROL bits 12:8 (read-write, reset value 3 by
+`axi_aresetn`), and makes a query degenerate when it keeps fewer than
+max(3, `MIN_KEPT`) neighbors. The interface specification gives the field,
+the rule for a write or an AXI reset while queries flow (section Minimum kept
+count) and the rows of the table where requests meet. Release 1.1's `rtl/`
+and `constraints/` stay frozen: the RTL, testbench, model and case changes are
+the patches `eco/01_rtl.patch` and `eco/02_bench.patch`, which `make eco-tree`
+applies to a copy of the tree, and `signoff/natrolite_sne_eco.toml` judges
+that copy with the same locked limits and a `[frozen]` table that starts
+from release 1.1's final database.
+
+| item | state |
+|---|---|
+| specification, interface, review rows E1 to E9 | written; E1 and E6 stay open (`doc/design_review.rst`) |
+| bench on the patched RTL, coverage, mutants | pass: 12 of 12 runs, 99.8% of lines and 99.7% of branches, 30 of 30 and 18 of 20 (`signoff run --only lock,design,bench,coverage,mutants`, in CI) |
+| two-lane bench on the patched tree | 11 of 11 (run by hand, not in CI) |
+| patched synthesis | 83,253 cells, 5 registers more than release 1.1 |
+| ECO to the global routes | 155 cells added, 34 removed, 9 hold buffers, chain 7 195 flops long, hold at FF by class equal to release 1.1's or better (`runs/r15_eco_global_route.rst`) |
+| ECO detailed route | not completed in three attempts (`runs/r16_release_1_2.rst`) |
+| ECO sign-off, `--release`, views | not run on a release 1.2 database |
+
+The router was the obstacle throughout. Read back from a routed database, it
+saw 74 spacing violations on the clock nets' non-default rules with no edit
+at all, and mending them cost untouched nets their pins (`runs/r14_eco_route_cause.rst`);
+`flow/eco_route.tcl` clears the rules for the route. It then rerouted an
+untouched `cfg_clk` leaf next to the new cells (attempt 1). Holding the clock
+nets as special wires made it break a port net at its pin (attempt 2), and
+holding the port nets too routed to 0 violations but crashed the router
+while it wrote its pin access points (attempt 3). `make signoff` runs
+release 1.1's flow and sign-off first, so release 1.1 is still built and
+signed off by it, and the ECO part then stops at the route.
 
 ## Using the repository
 
