@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import json
 import math
 import os
 import re
@@ -15,6 +16,12 @@ HALO = 0.6
 # taken as matching no grid cell.
 STRAY_SHARE = 0.01
 TOLERANCE = 0.002
+# Every window file also carries the tap nearest the window's centre. A window
+# in the notch holds nothing else but the notch blockage, and its tap, which
+# sits on the notch edge, would place it in the filled cell beside the edge.
+# A window whose shapes smaller than a window all fit in a square of this
+# size is therefore taken as empty and is not placed by its shapes.
+EMPTY_SPAN = 1.0
 
 
 class WindowError(Exception):
@@ -97,18 +104,20 @@ def grid_of(die):
             "step_x": width / columns, "step_y": height / rows}
 
 
+def zone(grid, column, row):
+    reach = HALO + TOLERANCE
+    x0 = grid["die"][0] + column * grid["step_x"] - reach
+    y0 = grid["die"][1] + row * grid["step_y"] - reach
+    return x0, y0, x0 + grid["step_x"] + 2 * reach, y0 + grid["step_y"] + 2 * reach
+
+
 def place_window(grid, boxes):
     left, bottom, right, top = boxes.T
-    reach = HALO + TOLERANCE
     fits = []
     for column in range(grid["columns"]):
-        x0 = grid["die"][0] + column * grid["step_x"] - reach
-        x1 = x0 + grid["step_x"] + 2 * reach
-        outside_x = (right < x0) | (left > x1)
         for row in range(grid["rows"]):
-            y0 = grid["die"][1] + row * grid["step_y"] - reach
-            y1 = y0 + grid["step_y"] + 2 * reach
-            stray = int((outside_x | (top < y0) | (bottom > y1)).sum())
+            x0, y0, x1, y1 = zone(grid, column, row)
+            stray = int(((right < x0) | (left > x1) | (top < y0) | (bottom > y1)).sum())
             fits.append((stray, column, row))
     fits.sort()
     limit = STRAY_SHARE * len(boxes)
@@ -118,6 +127,35 @@ def place_window(grid, boxes):
         raise WindowError(f"{len(matches)} grid cells hold it; the nearest, ({best[1]},{best[2]}), "
                           f"leaves {best[0]} of {len(boxes)} shapes beyond its {HALO} um halo")
     return matches[0]
+
+
+def local_mask(grid, boxes):
+    width = boxes[:, 2] - boxes[:, 0]
+    height = boxes[:, 3] - boxes[:, 1]
+    return (width < grid["step_x"]) & (height < grid["step_y"])
+
+
+def is_empty(grid, boxes):
+    local = boxes[local_mask(grid, boxes)]
+    if len(local) == 0:
+        return True
+    span_x = local[:, 2].max() - local[:, 0].min()
+    span_y = local[:, 3].max() - local[:, 1].min()
+    return span_x <= EMPTY_SPAN and span_y <= EMPTY_SPAN
+
+
+def notch_cells_for(grid, notch, boxes):
+    # Keep the notch cells whose zone touches every large shape of the window
+    large = boxes[~local_mask(grid, boxes)]
+    cells = []
+    for column in range(grid["columns"]):
+        for row in range(grid["rows"]):
+            if not in_notch(grid, notch, column, row):
+                continue
+            x0, y0, x1, y1 = zone(grid, column, row)
+            if ((large[:, 2] >= x0) & (large[:, 0] <= x1) & (large[:, 3] >= y0) & (large[:, 1] <= y1)).all():
+                cells.append((column, row))
+    return cells
 
 
 def in_notch(grid, notch, column, row):
@@ -144,21 +182,41 @@ def write_map(path, grid, judged, notch):
             stream.write(f"{row:3d} {''.join(marks)}\n")
 
 
+def drawn_count(folder):
+    # Read how many windows the check says it ran, when its report is beside the folder
+    path = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
+    if not os.path.isfile(path):
+        return None
+    with open(path) as stream:
+        notes = json.load(stream).get("checks", {}).get("drc", {}).get("notes", [])
+    for note in notes:
+        match = re.search(r"the deck ran on (\d+) of the die's (\d+) windows", note)
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="grid cells of the windows that the drc check judged")
     parser.add_argument("folders", nargs="+", help="drc output folders holding windowN.gds")
     parser.add_argument("--die", type=parse_box, help="die box in um, W,H or X0,Y0,X1,Y1 (default: the first window's outline)")
-    parser.add_argument("--notch", type=parse_size, help="notch size W,H in um at the upper right, to mark it in the map")
+    parser.add_argument("--notch", type=parse_size, help="notch size W,H in um at the upper right, to mark it in the map and place empty windows")
     parser.add_argument("--map", help="write the union as a text map to this file")
     arguments = parser.parse_args()
 
     grid = None
     union = set()
+    empty_draws = []
     for folder in arguments.folders:
         try:
             files = window_files(folder)
             log(f"reading {len(files)} window files in {folder}")
+            numbers = [number for number, _ in files]
+            if numbers != list(range(len(files))):
+                missing = sorted(set(range(max(numbers) + 1)) - set(numbers))
+                raise WindowError(f"{folder} lacks window{missing[0]}.gds of its draw")
             cells = {}
+            empty = []
             for number, path in files:
                 outline, boxes = read_window(path)
 
@@ -171,6 +229,21 @@ def main():
                 if max(abs(a - b) for a, b in zip(outline, grid["die"])) > TOLERANCE:
                     raise WindowError(f"{path} has the outline {outline}, not the die {grid['die']}")
 
+                # Set empty windows aside, since their tap alone would place them
+                if is_empty(grid, boxes):
+                    if arguments.notch:
+                        candidates = notch_cells_for(grid, arguments.notch, boxes)
+                        if not candidates:
+                            raise WindowError(f"{path} holds no layout of its own, and its large shapes "
+                                              f"fit no window of the notch")
+                        log(f"{path} holds no layout but {len(boxes)} shapes of a tap and the notch, "
+                            f"so it is one of {len(candidates)} windows in the notch")
+                    else:
+                        log(f"{path} holds no layout but {len(boxes)} shapes of a tap and large shapes; "
+                            f"give --notch to check that it lies in the notch")
+                    empty.append(number)
+                    continue
+
                 try:
                     stray, column, row = place_window(grid, boxes)
                 except WindowError as error:
@@ -178,24 +251,45 @@ def main():
                 if (column, row) in cells:
                     raise WindowError(f"{path} and window{cells[(column, row)]}.gds both map to ({column},{row})")
                 cells[(column, row)] = number
+
+            # Compare the count with the check's own
+            drawn = drawn_count(folder)
+            if drawn is None:
+                log(f"{folder}: no drc report beside it, so its count of windows is not compared")
+            elif drawn != (len(files), grid["columns"] * grid["rows"]):
+                raise WindowError(f"{folder} holds {len(files)} of {grid['columns'] * grid['rows']} windows, "
+                                  f"but its report says the deck ran on {drawn[0]} of {drawn[1]}")
         except WindowError as error:
             return fail(str(error))
 
         # Report the folder
         listing = " ".join(f"({column},{row})" for column, row in sorted(cells))
-        log(f"{folder}: {len(cells)} windows judged, cells (column,row): {listing}")
+        log(f"{folder}: {len(files)} windows judged, {len(cells)} placed, {len(empty)} empty; "
+            f"cells (column,row): {listing}")
         union.update(cells)
+        empty_draws.append(len(empty))
 
     # Report the union
     total = grid["columns"] * grid["rows"]
     if arguments.notch:
-        notch_cells = sum(in_notch(grid, arguments.notch, column, row)
-                          for column in range(grid["columns"]) for row in range(grid["rows"]))
-        log(f"{notch_cells} of the {total} windows lie wholly in the notch")
+        notch_cells = {(column, row) for column in range(grid["columns"]) for row in range(grid["rows"])
+                       if in_notch(grid, arguments.notch, column, row)}
+        outside = total - len(notch_cells)
+        judged_outside = len(union - notch_cells)
+        log(f"{len(notch_cells)} of the {total} windows lie wholly in the notch, {outside} outside it")
+        log(f"{judged_outside} of the {outside} windows outside the notch judged")
+        never = sorted((column, row) for column in range(grid["columns"]) for row in range(grid["rows"])
+                       if (column, row) not in union and (column, row) not in notch_cells)
+        if never:
+            log(f"{len(never)} windows outside the notch never drawn: " + " ".join(f"({column},{row})" for column, row in never))
+    if sum(empty_draws):
+        log(f"{sum(empty_draws)} empty windows in all, at least {max(empty_draws)} of them different")
     if arguments.map:
         write_map(arguments.map, grid, union, arguments.notch)
         log(f"map written to {arguments.map}")
-    print(f"PASS drc_windows: {len(union)} of {total} windows judged in all", flush=True)
+    different = len(union) + max(empty_draws)
+    print(f"PASS drc_windows: at least {different} of {total} windows judged in all, "
+          f"{len(union)} placed and {sum(empty_draws)} empty", flush=True)
     return 0
 
 

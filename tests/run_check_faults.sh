@@ -98,7 +98,18 @@ CLOCK_TREE_DB=$out/missing.odb expect FAIL clock_tree_missing openroad -no_splas
 # Scan enable report
 SCAN_ENABLE_DB=$out/missing.odb expect FAIL scan_enable_missing openroad -no_splash -threads 1 -exit scripts/scan_enable_report.tcl
 
-# DRC windows
+# DRC windows, on folders written from the hand-made case
+for fault in good same_cell gap count empty_outside; do
+    echo "      writing drc windows case $fault"
+    if ! ${PYTHON_EXE:-python3} $cases/drc_windows_case.py "$fault" "$out/drc_windows_$fault" >"$out/drc_windows_case_$fault.log" 2>&1; then
+        echo "WRONG drc windows case $fault could not be written (see $out/drc_windows_case_$fault.log)"
+        failed=$((failed + 1))
+        continue
+    fi
+    verdict=FAIL
+    [ "$fault" = good ] && verdict=PASS
+    expect $verdict "drc_windows_$fault" ${PYTHON_EXE:-python3} scripts/drc_windows.py "$out/drc_windows_$fault/drc" --notch 24,21.6
+done
 expect FAIL drc_windows_no_gds ${PYTHON_EXE:-python3} scripts/drc_windows.py $cases
 
 echo "check faults: $passed as expected, $failed not"
