@@ -130,8 +130,8 @@ It was run again on r13's build with ``--seed 1`` to ``--seed 4``, each with
 its own ``--out``, and every draw passed with no judged marker (24,196 to
 25,277 stock markers each). ``scripts/drc_windows.py`` places each window of
 the output folders on the check's grid (23 by 19 windows of 9.92 by 9.61 um,
-with a halo of 0.6 um) and counts them. Over the five draws, 237 of the 437
-windows were judged, 365 of which lie outside the notch::
+with a halo of 0.6 um) and counts them. Of the 365 windows outside the
+notch, the five draws judged 236::
 
      18 ......#...#.#.         
      17 .............#         
@@ -141,7 +141,7 @@ windows were judged, 365 of which lie outside the notch::
      13 #.#######.##.#         
      12 ####..########         
      11 ##############         
-     10 #############.##.##.#..
+     10 #############.##.##....
       9 ####################...
       8 ############.##.#.#####
       7 ######################.
@@ -155,12 +155,19 @@ windows were judged, 365 of which lie outside the notch::
 
 Row 0 is at the bottom, ``#`` marks a judged window, ``.`` one never drawn
 and a blank a window wholly in the notch. The windows over the banks, at the
-lower right and along the top of the upper leg, were drawn least. Window 87
-of the fourth draw (``--seed 3``) could not be placed: it holds 33 shapes
-along the notch's vertical edge and the script's rule puts it in the cell of
-window 12, so ``drc_windows.py`` fails on that folder. The count above was
-taken with that one window left out of a copy of the folder, so it may
-undercount by one.
+lower right and along the top of the upper leg, were drawn least.
+
+Window 87 of ``--seed 3`` and window 87 of ``--seed 4`` hold no layout of
+their own. Each carries the notch blockage and the one tap that the check
+adds to every window for the latch-up rule, so both lie in the notch. The
+first version of the script placed a window by its shapes, tap included, and
+the tap sits on the notch edge. It put the window of ``--seed 3`` on the cell
+of window 12 next to the vertical edge and stopped there. It put the window
+of ``--seed 4`` on cell (20,10) below the horizontal edge, which no other draw
+holds, so the count of 237 that was first given here held one window too
+many. The script now sets such windows aside as empty windows in the notch
+(``--notch 91.26,82.08``) and counts them apart, since their tap cannot tell
+which notch window they are. The five draws hold two of them.
 
 Equivalence
 -----------

@@ -118,11 +118,12 @@ proof effort, and the RTL freeze stands, so these points are left to
 simulation.
 
 The DRC deck reads a fifth of the die's 437 windows in each run, drawn at
-random. On r13's build it was run with the default draw and with `--seed 1`
-to `--seed 4`, and every draw was clean. By `scripts/drc_windows.py`, the
-five draws judged 237 of the 437 windows (365 lie outside the notch). The
+random. On r13's build (commit c534f16) it was run with the default draw and
+with `--seed 1` to `--seed 4`, and every draw was clean. By
+`scripts/drc_windows.py`, the five draws judged 236 of the 365 windows
+outside the notch, and two windows in the notch, which hold no layout. The
 rest of the die, the banks' area most of all, has not been read by the deck
-(`runs/r13_release.rst`).
+(see DRC windows in the r13 run record).
 
 ## Using the repository
 
