@@ -16,12 +16,13 @@ HALO = 0.6
 # taken as matching no grid cell.
 STRAY_SHARE = 0.01
 TOLERANCE = 0.002
-# Every window file also carries the tap nearest the window's centre. A window
-# in the notch holds nothing else but the notch blockage, and its tap, which
-# sits on the notch edge, would place it in the filled cell beside the edge.
-# A window whose shapes smaller than a window all fit in a square of this
-# size is therefore taken as empty and is not placed by its shapes.
-EMPTY_SPAN = 1.0
+# Every window file also carries the tap nearest the window's centre, whose
+# shapes fit in a square of this size. Over a bank that tap can lie several
+# microns out, in more shapes than the stray share allows, so strays that fit
+# in one such square are allowed too. A window in the notch holds nothing but
+# the notch blockage and its tap, which sits on the notch edge and would place
+# it in the filled cell beside the edge, so such a window is taken as empty.
+TAP_SPAN = 1.0
 
 
 class WindowError(Exception):
@@ -111,17 +112,29 @@ def zone(grid, column, row):
     return x0, y0, x0 + grid["step_x"] + 2 * reach, y0 + grid["step_y"] + 2 * reach
 
 
+def fits_tap(boxes):
+    if len(boxes) == 0:
+        return True
+    span_x = boxes[:, 2].max() - boxes[:, 0].min()
+    span_y = boxes[:, 3].max() - boxes[:, 1].min()
+    return span_x <= TAP_SPAN and span_y <= TAP_SPAN
+
+
 def place_window(grid, boxes):
     left, bottom, right, top = boxes.T
     fits = []
     for column in range(grid["columns"]):
         for row in range(grid["rows"]):
             x0, y0, x1, y1 = zone(grid, column, row)
-            stray = int(((right < x0) | (left > x1) | (top < y0) | (bottom > y1)).sum())
-            fits.append((stray, column, row))
+            outside = (right < x0) | (left > x1) | (top < y0) | (bottom > y1)
+            stray = int(outside.sum())
+
+            # Test the strays for a lone tap only where the cell holds most shapes, to save time
+            lone_tap = stray < len(boxes) / 2 and fits_tap(boxes[outside])
+            fits.append((stray, column, row, lone_tap))
     fits.sort()
     limit = STRAY_SHARE * len(boxes)
-    matches = [fit for fit in fits if fit[0] <= limit]
+    matches = [fit[:3] for fit in fits if fit[0] <= limit or fit[3]]
     if len(matches) != 1:
         best = fits[0]
         raise WindowError(f"{len(matches)} grid cells hold it; the nearest, ({best[1]},{best[2]}), "
@@ -136,12 +149,7 @@ def local_mask(grid, boxes):
 
 
 def is_empty(grid, boxes):
-    local = boxes[local_mask(grid, boxes)]
-    if len(local) == 0:
-        return True
-    span_x = local[:, 2].max() - local[:, 0].min()
-    span_y = local[:, 3].max() - local[:, 1].min()
-    return span_x <= EMPTY_SPAN and span_y <= EMPTY_SPAN
+    return fits_tap(boxes[local_mask(grid, boxes)])
 
 
 def notch_cells_for(grid, notch, boxes):

@@ -9,10 +9,11 @@ import sys
 import klayout.db as db
 
 FAULTS = {
-    "good": "two filled windows and one empty notch window whose tap sits in a filled window's cell",
+    "good": "two filled windows, an empty notch window whose tap sits in a filled window's cell, "
+            "and a filled window whose tap lies 5 um out",
     "same_cell": "two filled windows of one cell",
-    "gap": "window1.gds missing from a draw of three",
-    "count": "a report that says the deck ran on four windows",
+    "gap": "window1.gds missing from a draw of four",
+    "count": "a report that says the deck ran on five windows",
     "empty_outside": "an empty window whose large shape lies in the lower leg",
 }
 
@@ -49,9 +50,12 @@ def filled(column, row):
     return shapes
 
 
+def tap(x, y):
+    return [((layer, 0), x, y, x + TAP[0], y + TAP[1]) for layer in (1, 2, 19)]
+
+
 def empty(tap_x, tap_y, large):
-    tap = [((layer, 0), tap_x, tap_y, tap_x + TAP[0], tap_y + TAP[1]) for layer in (1, 2, 19)]
-    return tap + [((31, 0), *large)]
+    return tap(tap_x, tap_y) + [((31, 0), *large)]
 
 
 def main():
@@ -68,7 +72,7 @@ def main():
     # Choose the windows of the draw
     notch_box = (DIE[0] - NOTCH[0], DIE[1] - NOTCH[1], DIE[0], DIE[1])
     tap_x = notch_box[0] - TAP[0]
-    windows = [filled(3, 3), filled(1, 1), empty(tap_x, 33.0, notch_box)]
+    windows = [filled(3, 3), filled(1, 1), empty(tap_x, 33.0, notch_box), filled(1, 3) + tap(25.0, 33.0)]
     if fault == "same_cell":
         windows[1] = filled(3, 3)
     elif fault == "empty_outside":
@@ -79,7 +83,7 @@ def main():
         if fault == "gap" and number == 1:
             continue
         write_window(os.path.join(folder, f"window{number}.gds"), shapes)
-    drawn = 4 if fault == "count" else len(windows)
+    drawn = len(windows) + (fault == "count")
     total = round(DIE[0] / STEP[0]) * round(DIE[1] / STEP[1])
     note = f"the deck ran on {drawn} of the die's {total} windows; --seed draws others"
     with open(os.path.join(arguments.output, "report.json"), "w") as stream:
