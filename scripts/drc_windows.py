@@ -152,6 +152,13 @@ def is_empty(grid, boxes):
     return fits_tap(boxes[local_mask(grid, boxes)])
 
 
+def tap_place(grid, boxes):
+    local = boxes[local_mask(grid, boxes)]
+    if len(local) == 0:
+        return None
+    return tuple(round(float(value), 3) for value in (local[:, 0].min(), local[:, 1].min(), local[:, 2].max(), local[:, 3].max()))
+
+
 def notch_cells_for(grid, notch, boxes):
     # Keep the notch cells whose zone touches every large shape of the window
     large = boxes[~local_mask(grid, boxes)]
@@ -215,6 +222,7 @@ def main():
     grid = None
     union = set()
     empty_draws = []
+    empty_taps = set()
     for folder in arguments.folders:
         try:
             files = window_files(folder)
@@ -250,6 +258,9 @@ def main():
                         log(f"{path} holds no layout but {len(boxes)} shapes of a tap and large shapes; "
                             f"give --notch to check that it lies in the notch")
                     empty.append(number)
+                    place = tap_place(grid, boxes)
+                    if place:
+                        empty_taps.add(place)
                     continue
 
                 try:
@@ -290,12 +301,15 @@ def main():
                        if (column, row) not in union and (column, row) not in notch_cells)
         if never:
             log(f"{len(never)} windows outside the notch never drawn: " + " ".join(f"({column},{row})" for column, row in never))
+    # Count different empty windows, since each carries the tap nearest its own centre
+    different_empty = max(max(empty_draws), len(empty_taps))
     if sum(empty_draws):
-        log(f"{sum(empty_draws)} empty windows in all, at least {max(empty_draws)} of them different")
+        log(f"{sum(empty_draws)} empty windows in all, with {len(empty_taps)} different taps, "
+            f"so at least {different_empty} of them different")
     if arguments.map:
         write_map(arguments.map, grid, union, arguments.notch)
         log(f"map written to {arguments.map}")
-    different = len(union) + max(empty_draws)
+    different = len(union) + different_empty
     print(f"PASS drc_windows: at least {different} of {total} windows judged in all, "
           f"{len(union)} placed and {sum(empty_draws)} empty", flush=True)
     return 0
