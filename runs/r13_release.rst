@@ -125,49 +125,106 @@ in the integration notes.
 DRC windows
 -----------
 
-The drc check runs the deck on 88 of the die's 437 windows, drawn at random.
-It was run again on r13's build with ``--seed 1`` to ``--seed 4``, each with
-its own ``--out``, and every draw passed with no judged marker (24,196 to
-25,277 stock markers each). ``scripts/drc_windows.py`` places each window of
-the output folders on the check's grid (23 by 19 windows of 9.92 by 9.61 um,
-with a halo of 0.6 um) and counts them. Of the 365 windows outside the
-notch, the five draws judged 236::
+The drc check runs the deck on 88 of the die's 437 windows, drawn at random
+with a bias toward windows that hold more signal wires. On r13's build it
+was run with the default draw and with ``--seed 1`` to ``--seed 18``, each
+seed with its own ``--out``. Every draw passed with no judged marker:
 
-     18 ......#...#.#.         
-     17 .............#         
-     16 .....#......##         
+=========  =====  ========  =============  ======  =====
+draw       drc    time (s)  stock markers  placed  empty
+=========  =====  ========  =============  ======  =====
+default    pass        605         25,537      88      0
+seed 1     pass      1,293         24,321      88      0
+seed 2     pass      1,287         25,277      88      0
+seed 3     pass        851         24,196      87      1
+seed 4     pass        879         25,007      87      1
+seed 5     pass      1,868         24,724      87      1
+seed 6     pass      1,893         25,633      88      0
+seed 7     pass      1,439         25,007      87      1
+seed 8     pass      1,412         24,590      86      2
+seed 9     pass      1,339         25,089      87      1
+seed 10    pass      1,299         24,782      88      0
+seed 11    pass      1,448         23,686      85      3
+seed 12    pass      1,461         24,984      88      0
+seed 13    pass      1,271         24,859      87      1
+seed 14    pass      1,315         24,529      87      1
+seed 15    pass      1,402         25,375      88      0
+seed 16    pass      1,438         25,265      88      0
+seed 17    pass      1,498         24,524      88      0
+seed 18    pass      1,510         25,241      88      0
+=========  =====  ========  =============  ======  =====
+
+``scripts/drc_windows.py --notch 91.26,82.08`` places each window of the
+output folders on the check's grid (23 by 19 windows of 9.92 by 9.61 um,
+with a halo of 0.6 um) and checks that every folder holds the 88 windows
+that its report names. Of the 365 windows outside the notch, the 19 draws
+judged 282::
+
+    drc_windows: 282 of the 365 windows outside the notch judged
+    drc_windows: 12 empty windows in all, with 8 different taps, so at least 8 of them different
+    PASS drc_windows: at least 290 of 437 windows judged in all, 282 placed and 12 empty
+
+     18 ...#.##...#.#.         
+     17 ..........#.##         
+     16 #....##...#.##         
      15 .....##...#.##         
-     14 ..#.####.#####         
-     13 #.#######.##.#         
-     12 ####..########         
+     14 ..#.##########         
+     13 ##############         
+     12 ##############         
      11 ##############         
-     10 #############.##.##....
-      9 ####################...
-      8 ############.##.#.#####
-      7 ######################.
-      6 .#############.#######.
-      5 ..##########.###.#####.
-      4 ###########.##.#.##..#.
-      3 ..###########..........
-      2 .############..........
-      1 .###.######............
-      0 ..###.#######...#......
+     10 ###################....
+      9 #####################..
+      8 #######################
+      7 #######################
+      6 #######################
+      5 .######################
+      4 ######################.
+      3 .#############.....#...
+      2 ##############....#..#.
+      1 .###########....#......
+      0 .############..##....#.
 
-Row 0 is at the bottom, ``#`` marks a judged window, ``.`` one never drawn
-and a blank a window wholly in the notch. The windows over the banks, at the
-lower right and along the top of the upper leg, were drawn least.
+Row 0 is at the bottom, column 0 at the left, ``#`` marks a judged window,
+``.`` one never drawn and a blank a window wholly in the notch. The 83
+windows never drawn, given as (column,row), lie mostly over the banks and
+beside them, where few signal wires run, so the draw seldom picks them:
 
-Window 87 of ``--seed 3`` and window 87 of ``--seed 4`` hold no layout of
-their own. Each carries the notch blockage and the one tap that the check
-adds to every window for the latch-up rule, so both lie in the notch. The
-first version of the script placed a window by its shapes, tap included, and
-the tap sits on the notch edge. It put the window of ``--seed 3`` on the cell
-of window 12 next to the vertical edge and stopped there. It put the window
-of ``--seed 4`` on cell (20,10) below the horizontal edge, which no other draw
-holds, so the count of 237 that was first given here held one window too
-many. The script now sets such windows aside as empty windows in the notch
-(``--notch 91.26,82.08``) and counts them apart, since their tap cannot tell
-which notch window they are. The five draws hold two of them.
+================================  =====  ====================================================
+area                              count  windows never drawn
+================================  =====  ====================================================
+top of the upper leg, banks 4-7      40  (0,14) (0,15) (0,17) (0,18), (1,14) to (1,18),
+                                         (2,15) to (2,18), (3,14) to (3,17), (4,15) to
+                                         (4,18), (5,17), (6,17), (7,15) to (7,18), (8,15) to
+                                         (8,18), (9,15) to (9,18), (11,15) to (11,18), (13,18)
+lower right, banks 0-3               33  (12,1), (13,0) (13,1), (14,0) to (14,3), (15,1) to
+                                         (15,3), (16,2) (16,3), (17,0) to (17,3), (18,0)
+                                         (18,1) (18,3), (19,0) to (19,2), (20,0) to (20,3),
+                                         (21,1) (21,3), (22,0) to (22,4)
+right edge below the notch            6  (19,10) (20,10) (21,9) (21,10) (22,9) (22,10)
+left edge near the bottom             4  (0,0) (0,1) (0,3) (0,5)
+================================  =====  ====================================================
+
+Twelve windows of the draws hold no layout of their own. Each carries only
+the notch blockage and the one tap that the check adds to every window for
+the latch-up rule, so each lies in the notch. That tap sits on the notch
+edge and cannot tell which notch window it came with, so the script counts
+these windows apart as empty. Their taps lie at eight different places, and
+each window carries the tap nearest its own centre, so at least eight
+different notch windows were judged.
+
+The first version of the script placed a window by all of its shapes, tap
+included. It put window 87 of ``--seed 3`` on the cell of window 12, next to
+the vertical notch edge, and stopped there. It put window 87 of ``--seed 4``
+on cell (20,10) below the horizontal edge, which none of the 19 draws holds,
+so the count of 237 that was first given here held one window too many. It
+also stopped on window 87 of ``--seed 12``, a sparse window at (18,2) over
+banks 1 and 2, whose tap lies 11 um outside it in 32 of its 1,185 shapes.
+The script now sets empty windows aside and accepts a cell whose stray
+shapes are those of one tap.
+
+The default draw ran within the whole sign-off of r13. The seeds ran in
+pairs beside other jobs (seeds 5 to 18 with ``-j 2``), so their times vary
+with the load.
 
 Equivalence
 -----------

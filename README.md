@@ -118,12 +118,14 @@ proof effort, and the RTL freeze stands, so these points are left to
 simulation.
 
 The DRC deck reads a fifth of the die's 437 windows in each run, drawn at
-random. On r13's build (commit c534f16) it was run with the default draw and
-with `--seed 1` to `--seed 4`, and every draw was clean. By
-`scripts/drc_windows.py`, the five draws judged 236 of the 365 windows
-outside the notch, and two windows in the notch, which hold no layout. The
-rest of the die, the banks' area most of all, has not been read by the deck
-(see DRC windows in the r13 run record).
+random. On the build of run r13 (commit c534f16) it was run with the default
+draw and with `--seed 1` to `--seed 18`, and all 19 draws were clean. By
+`scripts/drc_windows.py`, they judged 282 of the 365 windows outside the
+notch, and at least 8 windows in the notch, which hold no layout. The 83
+windows outside the notch that were never drawn lie mostly over and beside
+the banks: 40 along the top of the upper leg, 33 at the lower right, 6 at the
+right edge below the notch and 4 at the bottom of the left edge. The r13 run
+record names each of them under DRC windows.
 
 ## Using the repository
 
@@ -152,7 +154,7 @@ project's own check scripts. It ends with a line `ci: N passed, N failed`.
 | `python3 tests/cases/gen_cases.py` | regenerates the testbench vectors from the reference model |
 | `bash tests/run_lanes2.sh` | the testbench on the two-lane build |
 | `bash tests/run_check_faults.sh` | shows each project check failing on its bad inputs |
-| `python3 scripts/drc_windows.py FOLDER...` | the DRC windows that each `signoff run --only drc --seed N` output folder shows were judged, and their union |
+| `python3 scripts/drc_windows.py --notch 91.26,82.08 FOLDER...` | the DRC windows that each `signoff run --only drc --seed N` output folder shows were judged, and their union, with the empty windows of the notch counted apart |
 | `python3 tests/unit/engine/run_engine.py`, `python3 tests/unit/lanes/run_lanes.py`, `bash tests/unit/front/run.sh`, `python3 tests/unit/periph/run_periph.py` | unit testbenches of the engine and selector, the lanes and former, the front end, and the output queue, counters and registers |
 | `make map` | the placement map picture of `build/natrolite_sne/placed.odb` |
 
