@@ -53,8 +53,44 @@ Best figures
 
 Attempt 1 is the only routed ECO database. It breaks the rule that no clock
 net but the new flops' leaf is rerouted, so it is not release 1.2. It was
-filled, reported and judged by ``signoff run signoff/natrolite_sne_eco.toml``
-to give the figures that the ECO would reach; see the section below.
+filled and reported by the flow (``do-finish``, ``do-gds`` of the eco
+variant) and judged by ``signoff run signoff/natrolite_sne_eco.toml -j 8``
+at commit 07f60f8::
+
+    FAIL  frozen       6 of 7 items passed, 150 s
+            fail listed: 1 frozen.except names that match no change: FILLER_*
+    SIGNOFF FAIL natrolite_sne_eco (not signed off): 28 passed; failed: frozen, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed: bench and gatesim on the patched RTL, the patched
+synthesis and the ECO netlist (24 of 24), equivalence with the patched
+synthesis, the RTL check, structure, crossings, slack in both modes at every
+corner, electrical, clocks, routing, LVS, DRC (default draw), IR and power.
+The ``FILLER_*`` exception was removed afterwards, since sign-off counts no
+filler as a change. The record check failed because ``runs/signoff.csv`` has
+no rows for this configuration, which only a run with ``--record`` writes.
+
+==========================  ================  ===================
+figure                      r13, release 1.1  r16 attempt 1 (ECO)
+==========================  ================  ===================
+cells after synthesis       83,209            83,253
+cells placed                89,749            89,879
+cell area (um2)             13,293            13,306
+setup slack at SS (ps)      +21.8             +21.8
+hold slack at FF (ps)       +5.8              +5.8
+hold slack at SS (ps)       +21.2             +21.2
+clock skew (ps)             46.2              46.3
+port skew (ps)              16.1              16.1
+IR drop                     2.73%             2.73%
+power at SS (mW)            75.0              75.1
+router markers, DRC         0, 0              0, 0
+cells added, removed        (start)           164, 34
+nets rerouted (sign-off)    (start)           398
+==========================  ================  ===================
+
+``flow/eco_rerouted.py`` counts 164 new nets and 178 rerouted ones on the
+same database, where sign-off counts 398 rerouted. The two counts were not
+reconciled. Hold by class after extraction (``make hold-classes
+HOLD_VARIANT=eco``) was not run, so row E1 of the review stays open.
 
 Not done
 --------
@@ -62,3 +98,8 @@ Not done
 ``make signoff`` was not run uninterrupted from a clean checkout with the
 ECO, since the ECO's route does not complete. No ``--release`` run, no
 ``make eco-views`` and no integration figures of release 1.2 exist.
+
+A fourth route was not tried in the time left. The next one would take
+attempt 3's held nets without the crash, for example by disconnecting the
+held nets' pins for the route as well, or route the changed nets in a
+scratch session from the DEF and splice their wires into the database.

@@ -23,4 +23,5 @@ r12    b4d600d     1        sign-off     +21.8       0               +5.8  0    
 r13    c534f16     1        sign-off     +21.8       0               +5.8  0         0        13,293            r13_release.rst
 r14    c534f16     1        ECO route                                                    0                          r14_eco_route_cause.rst
 r15    c73a806     1        ECO to GRT   -5.2                        +13.4 0                            r15_eco_global_route.rst
+r16    07f60f8     1        ECO routing  +21.8       0               +5.8  0         0        13,306            r16_release_1_2.rst
 =====  ==========  =======  ===========  ==========  ==============  ====  ========  =======  ================  ====================================
