@@ -156,7 +156,7 @@ from release 1.1's final database.
 | two-lane bench on the patched tree | 11 of 11 (run by hand, not in CI) |
 | patched synthesis | 83,253 cells, 5 registers more than release 1.1 |
 | ECO to the global routes | 155 cells added, 34 removed, 9 hold buffers, chain 7 195 flops long, hold at FF by class equal to release 1.1's or better (`runs/r15_eco_global_route.rst`) |
-| ECO detailed route | not completed in three attempts (`runs/r16_release_1_2.rst`) |
+| ECO detailed route | not completed under the clock rule in three attempts (run r16). Attempt 1 routed to 0 violations but rerouted the untouched leaf `clknet_4_6__leaf_cfg_clk`; sign-off on that database passed 28 checks, with setup +21.8 ps at SS, hold +5.8 ps at FF, 164 cells added and 34 removed, and failed only frozen (an exception that matched nothing, since removed) and record |
 | ECO sign-off, `--release`, views | not run on a release 1.2 database |
 
 The router was the obstacle throughout. Read back from a routed database, it
