@@ -32,7 +32,9 @@ puts "ECO route: [expr {[llength $rules] / 2}] non-default rules cleared for the
 # with cfg_clk in r11. The router never reroutes a special net and routes
 # around its shapes, so each routed clock or port net gets a special copy of
 # its wire for the route, while its own wire is set aside and attached again
-# afterwards, unchanged. Its global route
+# afterwards, unchanged. Its pins are disconnected for the route too: with
+# them connected to a special net, the router routed clean and then crashed
+# writing its access points (dbITerm::setAccessPoint, third route of r16). Its global route
 # guides go, because the router stops on a guide of a special net (DRT-0218).
 proc clock_net {net} {
   if {[$net getSigType] eq "CLOCK"} {
@@ -72,10 +74,14 @@ proc hold_wire {net} {
       incr count
     }
   }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
   $wire detach
   $net setSpecial
   $net clearGuides
-  return [list $net $wire $count]
+  return [list $net $wire $count $iterms]
 }
 
 set held {}
@@ -100,7 +106,10 @@ foreach {net rule} $rules {
 
 # Give the held clock nets their own wires back
 foreach entry $held {
-  lassign $entry net wire
+  lassign $entry net wire count iterms
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
   $net destroySWires
   $net clearSpecial
   if {[$net getWire] ne "NULL"} {
