@@ -85,12 +85,13 @@ close it.
 =====  ======================================================  ========  ==================================================  ==========================================
 id     failing case                                            severity  fix, or reason for none                             covered by
 =====  ======================================================  ========  ==================================================  ==========================================
-E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        hold by class at global route and after
-       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     extraction in
-       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     ``runs/r16_release_1_2.rst``, and the ECO
-       and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        sign-off's slack at FF in both modes. Open
-       that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the one detailed       until that run.
-                                                                         route.
+E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        hold by class at global route in
+       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     ``runs/r16_release_1_2.rst``, equal to
+       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     release 1.1's at FF, and the ECO sign-
+       and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        off's slack: +5.8 ps at FF in both modes
+       that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the one detailed       on the fourth route of r16, a database
+                                                                         route.                                              that failed routing. Hold by class after
+                                                                                                                             extraction was not run. Open.
 E2     The register run breaks on the patched RTL. CONTROL     medium    The model, the case generator and its cases change  the patched bench on RTL and both ECO
        reads 0x301 after reset, and the write of 0xFFFFFFFE              with the RTL and the bench in the ``eco/`` patch.   netlists within 40 s, and the mutant and
        with strobes 1110 sets ``MIN_KEPT`` to 31, so every               Each case header carries its kept count, and the    coverage bars on the patched copy. On RTL
@@ -123,10 +124,10 @@ E5     The route step's list of rerouted nets                  medium    Fixed. 
        unchanged wire differ, so every routed net, clock nets
        included, is listed as rerouted, and the ECO cannot
        show that it rerouted no clock net beyond the leaf.
-E6     The ECO repairs setup and hold on its new nets but      medium    Open. No ``repair_design`` was added, because no    sign-off's electrical check on the
-       never slew or capacitance. Each new flop takes the                ECO route completed. Attempt 1 of run r16 gives     database of attempt 1 of run r16. Open.
-       drive of its synthesized DFFHQN, and the QN of SDFHx1             sign-off's electrical figures of an ECO database
-       at SS reaches the 320 ps Liberty limit at about 28 fF             without it.
+E6     The ECO repairs setup and hold on its new nets but      medium    Open. No ``repair_design`` was added. Sign-off's    sign-off's electrical check on attempts 1
+       never slew or capacitance. Each new flop takes the                electrical check passed on both routed ECO          and 4 of run r16 (13 of 13 items each).
+       drive of its synthesized DFFHQN, and the QN of SDFHx1             databases of run r16 without it, so the new nets    Open until a release 1.2 database exists.
+       at SS reaches the 320 ps Liberty limit at about 28 fF             meet their slew and capacitance limits there.
        (272 ps at 23 fF, 535 ps at 46 fF). That is about 150
        um of wire at the platform's 0.17 fF/um, and every
        ``MIN_KEPT`` net runs from the AXI slave at the bottom

@@ -47,20 +47,20 @@ Timing on the global routes
 Worst slack in ps by class, with the specification's constraints and the
 port budgets measured on the same wires. Setup is at SS, hold at FF.
 
-=================  ===========  ===========  ============
-class              release 1.1  after patch  after repair
-=================  ===========  ===========  ============
-setup, ports       +8.3         +8.3         +8.3
-setup, cfg to core +144.8       +156.6       +156.6
-setup, core        -5.2         -5.2         -5.2
-setup, cfg         +535.2       +513.7       +513.7
-hold, ports        +27.1        +1.4         +27.1
-hold, scan inputs  +28.5        +28.5        +28.5
-hold, core to cfg  +27.8        +27.8        +27.8
-hold, cfg to core  +27.7        -0.9         +27.8
-hold, core         +13.4        +13.4        +13.4
-hold, cfg          +15.1        +14.4        +15.1
-=================  ===========  ===========  ============
+==================  ===========  ===========  ============
+class               release 1.1  after patch  after repair
+==================  ===========  ===========  ============
+setup, ports        +8.3         +8.3         +8.3
+setup, cfg to core  +144.8       +156.6       +156.6
+setup, core         -5.2         -5.2         -5.2
+setup, cfg          +535.2       +513.7       +513.7
+hold, ports         +27.1        +1.4         +27.1
+hold, scan inputs   +28.5        +28.5        +28.5
+hold, core to cfg   +27.8        +27.8        +27.8
+hold, cfg to core   +27.7        -0.9         +27.8
+hold, core          +13.4        +13.4        +13.4
+hold, cfg           +15.1        +14.4        +15.1
+==================  ===========  ===========  ============
 
 The new paths from the AXI ports to the ``min_kept`` flops and from those
 flops to ``product_degenerate`` missed hold before repair. The repair met

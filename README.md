@@ -68,8 +68,8 @@ of release 1.1's flow on the routed database found nothing to repair.
 
 Release 1.2, which makes the degenerate threshold a register field
 (`CONTROL.MIN_KEPT`), is specified, reviewed and verified on RTL, but not
-made: its ECO on release 1.1's final database could not be routed under the
-rule that no clock net moves except the leaf of the new flops (section
+made: no route of its ECO on release 1.1's final database both kept every
+clock net except the new flops' leaf and met every routing rule (section
 Release 1.2 below).
 
 Two items stay listed in `signoff/pending` as the project's own: the control
@@ -156,19 +156,23 @@ from release 1.1's final database.
 | two-lane bench on the patched tree | 11 of 11 (run by hand, not in CI) |
 | patched synthesis | 83,253 cells, 5 registers more than release 1.1 |
 | ECO to the global routes | 155 cells added, 34 removed, 9 hold buffers, chain 7 195 flops long, hold at FF by class equal to release 1.1's or better (`runs/r15_eco_global_route.rst`) |
-| ECO detailed route | not completed under the clock rule in three attempts (run r16). Attempt 1 routed to 0 violations but rerouted the untouched leaf `clknet_4_6__leaf_cfg_clk`; sign-off on that database passed 28 checks, with setup +21.8 ps at SS, hold +5.8 ps at FF, 164 cells added and 34 removed, and failed only frozen (an exception that matched nothing, since removed) and record |
-| ECO sign-off, `--release`, views | not run on a release 1.2 database |
+| ECO detailed route | four attempts (run r16). The fourth held the clock and port nets as special wires with their pins set aside, routed to 0 violations and moved no clock net but the new flops' leaf |
+| ECO sign-off of the fourth route | SIGNOFF FAIL, 27 checks pass (frozen, equivalence, gatesim, slack, IR among them): routing has 22 corner and end-of-line markers between held nets and signal wires beside them, and DRC 10 at the same places. Setup +21.8 ps at SS, hold +5.8 ps at FF, 164 cells added, 34 removed |
+| views of the fourth route | `make eco-views` passes `scripts/check_views.py`; chain 7 has 195 flops |
+| `--release` | not run |
 
 The router was the obstacle throughout. Read back from a routed database, it
 saw 74 spacing violations on the clock nets' non-default rules with no edit
-at all, and mending them cost untouched nets their pins (`runs/r14_eco_route_cause.rst`);
+at all, and mending them cost untouched nets their pins (run r14);
 `flow/eco_route.tcl` clears the rules for the route. It then rerouted an
-untouched `cfg_clk` leaf next to the new cells (attempt 1). Holding the clock
-nets as special wires made it break a port net at its pin (attempt 2), and
-holding the port nets too routed to 0 violations but crashed the router
-while it wrote its pin access points (attempt 3). `make signoff` runs
-release 1.1's flow and sign-off first, so release 1.1 is still built and
-signed off by it, and the ECO part then stops at the route.
+untouched `cfg_clk` leaf next to the new cells (attempt 1), broke a port net
+at its pin once the clock nets were held (attempt 2), and crashed writing
+access points once the port nets were held too (attempt 3). The fourth
+route kept every clock net, but the nets held as special wires were not
+judged by the corner and end-of-line rules, which sign-off found broken in
+22 places. `make signoff` runs release 1.1's flow and sign-off first, so
+release 1.1 is still built and signed off by it (SIGNOFF PASS again in
+r16); its ECO part ends in SIGNOFF FAIL until such a route is found.
 
 ## Using the repository
 
