@@ -99,6 +99,17 @@ equal attempt 1's: setup +21.8 ps at SS, hold +5.8 ps at FF and +21.2 at SS,
 the ECO's rows to ``runs/signoff.csv`` (``--record``); release 1.1's rows
 did not change.
 
+The own checks passed on release 1.1 (8 of 8) and failed one of 8 on the
+ECO's database::
+
+    FAIL check_fanout: largest fanout 32 sinks on u_axi_regs.aw_held/QN, 2 registers over 24
+
+The copied cones of the CONTROL write and read logic take ``aw_held`` (32
+sinks) and ``u_held_copies/q[1]`` (27 sinks) directly, where release 1.1's
+synthesis had them at most 23. The ECO plan joins new gates to the nets
+that exist and adds no copy of a register, so a next ECO must spread those
+loads over the held copies or buffer them.
+
 The picture is the ECO's final database of the fourth route
 (``runs/r16_layout.png``). The new cells lie along the bottom edge near the
 AXI ports and are too few to see at this scale.

@@ -158,6 +158,7 @@ from release 1.1's final database.
 | ECO to the global routes | 155 cells added, 34 removed, 9 hold buffers, chain 7 195 flops long, hold at FF by class equal to release 1.1's or better (`runs/r15_eco_global_route.rst`) |
 | ECO detailed route | four attempts (run r16). The fourth held the clock and port nets as special wires with their pins set aside, routed to 0 violations and moved no clock net but the new flops' leaf |
 | ECO sign-off of the fourth route | SIGNOFF FAIL, 27 checks pass (frozen, equivalence, gatesim, slack, IR among them): routing has 22 corner and end-of-line markers between held nets and signal wires beside them, and DRC 10 at the same places. Setup +21.8 ps at SS, hold +5.8 ps at FF, 164 cells added, 34 removed |
+| own checks of the fourth route | 7 of 8 pass; fanout fails, because the copied cones load `u_axi_regs.aw_held` with 32 sinks and `u_held_copies/q[1]` with 27, over the 24 allowed |
 | views of the fourth route | `make eco-views` passes `scripts/check_views.py`; chain 7 has 195 flops |
 | `--release` | not run |
 
