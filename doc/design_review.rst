@@ -153,4 +153,8 @@ E9     A comment that ``eco/01_rtl.patch`` adds to             low       Closed.
        from the first edge that samples ``axi_aresetn`` low.             R0 and sees 3 from the next core_clk edge. No
        The compare at R0 takes the old value, as the                     logic changed.
        specification states, and sees 3 from R0 + 1.
+E10    The copied cones of the CONTROL write and read logic    medium    Open. The ECO plan joins its gates to the nets      the own fanout check on the fourth route
+       load ``u_axi_regs.aw_held`` with 32 sinks and                     that exist and makes no register copy. A next ECO   of run r16 (7 of 8 own checks pass). Open.
+       ``u_held_copies/q[1]`` with 27, over the 24 that the              spreads the loads over the held copies or buffers
+       requirements allow a datapath register.                           them.
 =====  ======================================================  ========  ==================================================  ==========================================
