@@ -42,7 +42,7 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes views image map clean \
+.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes clock-arrival views image map clean \
   eco-tree eco-synth eco-cones eco-field eco-field-check eco-final eco-views FORCE
 FORCE:
 
@@ -162,11 +162,12 @@ ECO_FIELD_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/
 
 eco-field: $(ECO_FIELD_DIR)/eco_grt.odb
 
-$(ECO_FIELD_DIR)/eco_plan.tcl: $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v flow/eco_plan.py
+$(ECO_FIELD_DIR)/eco_plan.tcl: $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v $(ECO_FIELD_START)/6_final.v \
+    flow/eco_plan.py
 	mkdir -p $(ECO_FIELD_LOGS)
 	rm -f $@
 	bash -o pipefail -c 'python3 flow/eco_plan.py $(ECO_FIELD_START)/1_2_yosys.v $(ECO_FIELD_DIR)/1_2_yosys.v \
-	  --plan $@ --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" | \
+	  --layout $(ECO_FIELD_START)/6_final.v --plan $@ --liberty "$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*" | \
 	  tee $(ECO_FIELD_LOGS)/eco_plan.log'
 
 $(ECO_FIELD_DIR)/eco_patch.odb: $(ECO_FIELD_DIR)/eco_plan.tcl $(ECO_FIELD_START)/6_final.odb flow/eco_field.tcl
@@ -188,22 +189,54 @@ $(ECO_FIELD_DIR)/eco_grt.odb: $(ECO_FIELD_DIR)/eco_place.odb
 # Inputs that other stages build
 $(call RESULTS,base)/1_2_yosys.v: $(BUILD_DIR)/synth.odb ;
 $(call RESULTS,base)/6_final.odb: $(BUILD_DIR)/final.gds ;
+$(call RESULTS,base)/6_final.v: $(BUILD_DIR)/final.gds ;
 $(call RESULTS,eco)/1_2_yosys.v: $(BUILD_DIR)/eco/synth.odb ;
 
 # Route the ECO in detail, fill, report and write its GDS
-# flow/eco_rerouted.py lists the nets whose wires differ from release 1.1's
-# and stops the stage if a clock net changed without a new pin.
-ECO_ROUTE_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/eco/vars.sh && \
+# flow/eco_route.tcl has three routes, each a session that writes its own
+# database. The held route keeps every clock and port net's wire; the repair
+# route on its database mends what the router sees as a violation with those
+# nets regular again. That route is taken when the router's report has no
+# violation and flow/eco_rerouted.py finds no clock trunk or clock port net
+# rerouted and no pin changed without a reason in the ledger. Otherwise the
+# free route from the global routes is judged the same way, and taken if it
+# passes. The judgement of each route is in its own log.
+ECO_ROUTE_SESSION = rm -f $(ECO_ROUTE_REPORTS)/5_eco_route_$(1)_drc.rpt && bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/eco/vars.sh && \
+  NATROLITE_ECO_ROUTE_STEP=$(1) NATROLITE_ECO_ROUTE_LOG=$(ECO_FIELD_LOGS)/eco_route_$(1).log \
   openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/eco_route.tcl 2>&1 | \
-  tee $(ECO_FIELD_LOGS)/eco_route.log'
+  tee $(ECO_FIELD_LOGS)/eco_route_$(1).log'
+ECO_ROUTE_REPORTS = $(BUILD_DIR)/reports/asap7/$(DESIGN)/eco
+# A route passes with an empty violation report and eco_rerouted's PASS
+ECO_ROUTE_JUDGE = bash -o pipefail -c 'test -f $(ECO_ROUTE_REPORTS)/5_eco_route_$(1)_drc.rpt && \
+  violations=$$(grep -c "violation type" $(ECO_ROUTE_REPORTS)/5_eco_route_$(1)_drc.rpt); \
+  echo "eco_route: the $(1) route leaves $$violations violations in the router report" | tee $(ECO_FIELD_LOGS)/eco_rerouted_$(1).log; \
+  openroad -python -no_splash -exit flow/eco_rerouted.py $(ECO_FIELD_START)/6_final.odb $(ECO_FIELD_DIR)/5_route_$(1).odb \
+    --ledger $(ECO_FIELD_DIR)/eco_field_ledger.txt 2>&1 | tee -a $(ECO_FIELD_LOGS)/eco_rerouted_$(1).log && \
+  test "$$violations" -eq 0'
 eco-final: $(ECO_FIELD_DIR)/6_final.gds
 
-$(ECO_FIELD_DIR)/5_route.odb: $(ECO_FIELD_DIR)/eco_grt.odb flow/eco_route.tcl flow/eco_rerouted.py
-	rm -f $@ $(ECO_FIELD_DIR)/6_*
+$(ECO_FIELD_DIR)/5_route_held.odb: $(ECO_FIELD_DIR)/eco_grt.odb flow/eco_route.tcl
+	rm -f $@ $(ECO_FIELD_DIR)/5_route*.odb $(ECO_FIELD_DIR)/6_*
 	cp $(ECO_FIELD_START)/6_final.sdc $(ECO_FIELD_DIR)/5_route.sdc
-	$(ECO_ROUTE_SESSION)
-	bash -o pipefail -c 'openroad -python -no_splash -exit flow/eco_rerouted.py $(ECO_FIELD_START)/6_final.odb $@ 2>&1 | \
-	  tee $(ECO_FIELD_LOGS)/eco_rerouted.log' || { mv $@ $@.failed; exit 1; }
+	$(call ECO_ROUTE_SESSION,held)
+
+# The repair and free routes run from the recipe of 5_route.odb, since a
+# route that stops must lead to the next one, not end make
+$(ECO_FIELD_DIR)/5_route.odb: $(ECO_FIELD_DIR)/5_route_held.odb flow/eco_rerouted.py
+	rm -f $@ $(ECO_FIELD_DIR)/5_route_repair.odb $(ECO_FIELD_DIR)/5_route_free.odb $(ECO_FIELD_DIR)/6_*
+	rm -f $(ECO_FIELD_LOGS)/eco_route_taken.log
+	if $(call ECO_ROUTE_SESSION,repair) && $(call ECO_ROUTE_JUDGE,repair); then \
+	  echo "eco_route: the repair route is taken" | tee -a $(ECO_FIELD_LOGS)/eco_route_taken.log; \
+	  cp $(ECO_FIELD_DIR)/5_route_repair.odb $@; \
+	else \
+	  echo "eco_route: the repair route stopped or failed its judgement; the free route follows" | \
+	    tee -a $(ECO_FIELD_LOGS)/eco_route_taken.log; \
+	  $(call ECO_ROUTE_SESSION,free) && $(call ECO_ROUTE_JUDGE,free) || { \
+	    echo "eco_route: the free route stopped or failed its judgement too" | \
+	    tee -a $(ECO_FIELD_LOGS)/eco_route_taken.log; exit 1; }; \
+	  echo "eco_route: the free route is taken" | tee -a $(ECO_FIELD_LOGS)/eco_route_taken.log; \
+	  cp $(ECO_FIELD_DIR)/5_route_free.odb $@; \
+	fi
 
 $(ECO_FIELD_DIR)/6_final.gds: $(ECO_FIELD_DIR)/5_route.odb
 	$(call ORFS,eco,do-finish)
@@ -300,6 +333,28 @@ hold-classes:
 	  HOLD_STAGE=$(HOLD_STAGE) HOLD_VARIANT=$(HOLD_VARIANT) \
 	  HOLD_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(HOLD_VARIANT)),_eco)/parasitics \
 	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/hold_classes.tcl'
+
+# Clock arrival at the sinks of the clock leaves that the ECO route moved, on
+# sign-off's extraction of release 1.1 and of the ECO at SS and FF. The nets
+# are the leaves that flow/eco_rerouted.py lists for the route that was taken.
+CLOCK_ARRIVAL_DIR = build/clock_arrival
+CLOCK_ARRIVAL_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(1)/vars.sh && \
+  CLOCK_NETS="$$(cat $(CLOCK_ARRIVAL_DIR)/nets.txt)" CLOCK_DB=6_final.odb \
+  CLOCK_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(1)),_eco)/parasitics \
+  CLOCK_ARRIVAL_OUT=$(CURDIR)/$(CLOCK_ARRIVAL_DIR)/$(1).tsv \
+  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/clock_arrival.tcl 2>&1 | \
+  tee $(CURDIR)/$(CLOCK_ARRIVAL_DIR)/$(1).log'
+clock-arrival:
+	mkdir -p $(CLOCK_ARRIVAL_DIR)
+	route=$$(sed -n 's/^eco_route: the \([a-z]*\) route is taken$$/\1/p' $(ECO_FIELD_LOGS)/eco_route_taken.log); \
+	  test -n "$$route" || { echo "clock-arrival: no ECO route was taken"; exit 1; }; \
+	  sed -n 's/^eco_rerouted: clock leaf moved: \([^,]*\),.*/\1/p' $(ECO_FIELD_LOGS)/eco_rerouted_$$route.log \
+	    > $(CLOCK_ARRIVAL_DIR)/nets.txt
+	test -s $(CLOCK_ARRIVAL_DIR)/nets.txt || { echo "clock-arrival: no moved clock leaf is listed"; exit 1; }
+	$(call CLOCK_ARRIVAL_SESSION,base)
+	$(call CLOCK_ARRIVAL_SESSION,eco)
+	python3 scripts/compare_clock_arrival.py $(CLOCK_ARRIVAL_DIR)/base.tsv $(CLOCK_ARRIVAL_DIR)/eco.tsv | \
+	  tee $(CLOCK_ARRIVAL_DIR)/compare.txt
 
 # Place for CI without timing repair, from the floorplan of the main build
 $(BUILD_DIR)/ci/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/ci-place.inputs

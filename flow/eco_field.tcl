@@ -544,6 +544,23 @@ if {$step eq "patch"} {
         }
         return $net
       }
+      shared {
+        # A gate of the release that computes a cone net already
+        set function [lindex $reference 3]
+        set inst [$block findInst [db_name $name]]
+        if {$inst eq "NULL"} {
+          utl::error FLW 968 "Gate $name of the plan is not in the database."
+        }
+        set master [[$inst getMaster] getName]
+        if {[regsub {(x\d+|xp\d+|x\d+p\d+)?_ASAP7_75t_[A-Z]+$} $master {}] ne $function} {
+          utl::error FLW 969 "Gate $name is a $master in the database, not a $function as the plan says."
+        }
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} {
+          utl::error FLW 970 "Gate $name of the plan drives nothing in the database."
+        }
+        return $net
+      }
       port {
         return [port_net $name]
       }
@@ -1015,6 +1032,24 @@ foreach inst [$block getInsts] {
 }
 say "repair scope: [dict size $scope] nets, [llength $new_cells] cells"
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair slew, capacitance and fanout on the ECO's nets
+# Only the nets in the scope can take buffers and only new cells can be
+# sized, as for the timing repairs below. Each cell that this repair adds is
+# listed here, and again with all the repairs' cells further down.
+set design_before {}
+foreach inst [$block getInsts] {
+  dict set design_before [$inst getName] 1
+}
+repair_design -verbose
+set design_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $design_before [$inst getName]]} {
+    say "design repair added [$inst getName] [[$inst getMaster] getName]"
+    incr design_added
+  }
+}
+say "design repair: $design_added cells added"
 
 # Repair setup on the new paths
 # The new paths start or end at a new cell. MIN_KEPT reaches the count

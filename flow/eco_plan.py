@@ -106,15 +106,16 @@ class Cones:
     def gate_inputs(self, cell):
         return [(pin, self.source(cell.inputs[pin])) for pin in sorted(cell.inputs)]
 
-    def walk(self, nets, visit, done):
-        """Call visit on each gate output below the nets after its inputs."""
+    def walk(self, nets, visit, done, stop=frozenset()):
+        """Call visit on each gate output below the nets after its inputs.
+        A net in stop ends the walk like a leaf."""
         stack = [self.source(net) for net in nets]
         while stack:
             current = stack[-1]
             if current in done:
                 stack.pop()
                 continue
-            if self.leaf(current) is not None:
+            if self.leaf(current) is not None or current in stop:
                 visit(current, None)
                 stack.pop()
                 continue
@@ -168,8 +169,8 @@ class Cones:
         self.walk(nets, visit, values)
         return values
 
-    def cone(self, nets):
-        """Gates below the nets, drivers first."""
+    def cone(self, nets, stop=frozenset()):
+        """Gates below the nets, drivers first, ending at the nets of stop."""
         order = []
 
         def visit(current, cell):
@@ -182,14 +183,14 @@ class Cones:
             done.add(current)
             visit(current, cell)
 
-        self.walk(nets, visit_once, done)
+        self.walk(nets, visit_once, done, stop)
         return order
 
 
 # Proof of the remaining registers with ABC
 
-def write_miter(path, pairs, base, patched, functions):
-    """BLIF with one output a register, true where the two next states differ."""
+def write_miter(path, base_nets, patched_nets, base, patched, functions):
+    """BLIF with one output a pair of nets, true where the two differ."""
     names = {}
     leaves = {}
     lines = []
@@ -208,8 +209,7 @@ def write_miter(path, pairs, base, patched, functions):
             return leaf_name(leaf)
         return names[(side, net)]
 
-    for side, cones in (("base", base), ("patched", patched)):
-        nets = [cones.registers[name].inputs["D"] for name in pairs]
+    for side, cones, nets in (("base", base, base_nets), ("patched", patched, patched_nets)):
         for cell in cones.cone(nets):
             for pin in sorted(cell.outputs):
                 net = cell.outputs[pin]
@@ -223,9 +223,9 @@ def write_miter(path, pairs, base, patched, functions):
                         bits = "".join(str((row >> index) & 1) for index in range(len(inputs)))
                         lines.append(f"{bits} 1" if inputs else "1")
     outputs = []
-    for index, name in enumerate(pairs):
-        first = net_name("base", base, base.registers[name].inputs["D"])
-        second = net_name("patched", patched, patched.registers[name].inputs["D"])
+    for index, (base_net, patched_net) in enumerate(zip(base_nets, patched_nets)):
+        first = net_name("base", base, base_net)
+        second = net_name("patched", patched, patched_net)
         output = f"differ{index}"
         outputs.append(output)
         lines += [f".names {first} {second} {output}", "10 1", "01 1"]
@@ -240,10 +240,17 @@ def write_miter(path, pairs, base, patched, functions):
 
 def prove(pairs, base, patched, functions, work):
     """Registers of pairs whose equality ABC could not show."""
+    base_nets = [base.registers[name].inputs["D"] for name in pairs]
+    patched_nets = [patched.registers[name].inputs["D"] for name in pairs]
+    log(f"proving {len(pairs)} registers with ABC")
+    return [pairs[index] for index in prove_nets(base_nets, patched_nets, base, patched, functions, work)]
+
+
+def prove_nets(base_nets, patched_nets, base, patched, functions, work):
+    """Indices of the net pairs whose equality ABC could not show."""
     miter = os.path.join(work, "miter.blif")
     swept = os.path.join(work, "swept.blif")
-    outputs = write_miter(miter, pairs, base, patched, functions)
-    log(f"proving {len(outputs)} registers with ABC")
+    outputs = write_miter(miter, base_nets, patched_nets, base, patched, functions)
     script = f"read_blif {miter}; strash; &get -n; &fraig; &put; write_blif {swept}"
     result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, timeout=3600)
     if result.returncode != 0 or not os.path.isfile(swept):
@@ -257,7 +264,7 @@ def prove(pairs, base, patched, functions, work):
         words = block.split()
         if words[:1] == [".names"] and words[2:] in ([], ["0"]):
             constant.add(words[1])
-    return [name for name, output in zip(pairs, outputs) if output not in constant]
+    return [index for index, output in enumerate(outputs) if output not in constant]
 
 
 def tcl_list(items):
@@ -279,6 +286,8 @@ def main():
     parser.add_argument("--plan", required=True, help="cone plan for flow/eco_field.tcl")
     parser.add_argument("--liberty", nargs="+", required=True, help="kit Liberty files or patterns")
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
+    parser.add_argument("--layout", help="netlist of the released layout: a gate of the cones whose function "
+                        "an existing gate of the layout already computes is not copied, and its loads go to that gate")
     arguments = parser.parse_args()
 
     table = {}
@@ -344,8 +353,58 @@ def main():
 
     # Collect the cones of the new and changed registers
     targets = added + sorted(changed)
-    gates = patched.cone([patched.registers[name].inputs["D"] for name in targets])
+    target_nets = [patched.registers[name].inputs["D"] for name in targets]
+    gates = patched.cone(target_nets)
     log(f"{len(gates)} gates in the cones of {len(targets)} registers")
+
+    # Share the gates that the released layout already has
+    # A cone net that equals the output of a gate of the released synthesis,
+    # a function of the same registers, ports and constants, is taken from
+    # that gate when the layout still holds it with the same function. Copies
+    # would put a second load on every register and gate that they read: the
+    # first plan of this ECO copied the write address and data multiplexers
+    # and loaded the AXI register aw_held with 32 sinks and the held copy q[1]
+    # with 27, over the limit of 24. Candidates are found by simulation and
+    # each is proven equal with ABC before it is shared.
+    shared = {}
+    if arguments.layout:
+        layout = sne_netlist.load(arguments.layout)
+        present = {cell.name: cell.master for cell in layout.cells}
+        log(f"{len(present)} cells in the released layout {arguments.layout}")
+        candidates = []
+        for cell in base.netlist.cells:
+            if sne_netlist.is_register(cell) or cell.is_macro or LEAF_MASTER.match(cell.master) \
+                    or TRANSPARENT.match(cell.master) or cell.master.startswith(("TIEHI", "TIELO")):
+                continue
+            if function_of(present.get(cell.name, "")) != function_of(cell.master):
+                continue
+            for pin, net in sorted(cell.outputs.items()):
+                candidates.append((net, (cell.name, pin, function_of(cell.master))))
+        base_values = base.simulate([net for net, _ in candidates], functions, stimulus)
+        by_value = {}
+        for net, gate in candidates:
+            by_value.setdefault(base_values[net], (net, gate))
+        log(f"{len(candidates)} gate outputs of the released synthesis are in the layout with the same function")
+        cone_nets = [net for cell in gates for net in cell.outputs.values()]
+        patched_values = patched.simulate(cone_nets, functions, stimulus)
+        pairs = [(by_value[patched_values[net]], net) for net in cone_nets if patched_values[net] in by_value]
+        log(f"{len(pairs)} of {len(cone_nets)} cone nets equal an existing gate in {PATTERNS} random patterns")
+        if pairs:
+            with tempfile.TemporaryDirectory() as work:
+                open_pairs = set(prove_nets([base_net for (base_net, _), _ in pairs], [net for _, net in pairs],
+                                            base, patched, functions, work))
+            for index, ((_, gate), net) in enumerate(pairs):
+                if index in open_pairs:
+                    log(f"not shared, left open by ABC: {net} and {gate[0]}/{gate[1]}")
+                else:
+                    shared[net] = gate
+        gates = patched.cone(target_nets, frozenset(shared))
+        used = {net for net in shared if net in {patched.source(n) for cell in gates for n in cell.inputs.values()}
+                or net in {patched.source(n) for n in target_nets}}
+        log(f"{len(gates)} gates to copy, {len(used)} cone nets taken from existing gates")
+        for net in sorted(used, key=lambda item: shared[item]):
+            name, pin, function = shared[net]
+            log(f"shared gate {name}/{pin} ({function}) for {net}")
 
     # Name the copy
     # A cone net gets a new name, and a leaf refers to the register, port or
@@ -355,6 +414,8 @@ def main():
     def reference(net):
         net = patched.source(net)
         leaf = patched.leaf(net)
+        if leaf is None and net in shared:
+            return ["shared"] + list(shared[net])
         if leaf is None:
             return ["net", names[net]]
         if leaf[0] == "open":

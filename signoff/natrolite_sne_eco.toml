@@ -53,19 +53,20 @@ reason = "bits 63:61 of the normal word are zero by the interface specification"
 
 # Release 1.2 is an ECO on release 1.1's final database. Two kinds of cell
 # are exceptions, each for its own reason:
-# - the 34 cells of the constant compare of product_degenerate and of the old
+# - the 31 cells of the constant compare of product_degenerate and of the old
 #   read logic of CONTROL bits 12:8, which the patch removes because the new
-#   cones replace them (flow/eco_plan.py lists them by cone);
+#   cones replace them (the ECO's ledger lists them; the plan shares the
+#   other gates of that logic that the new cones compute again);
 # - the five MIN_KEPT flops, which join the cfg_clk leaf
 #   clknet_4_7__leaf_cfg_clk as new sinks of the clock tree.
 [frozen]
 start = "build/natrolite_sne/results/asap7/natrolite_sne/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_37374_", "_37375_", "_37376_", "_37377_", "_37378_", "_37379_", "_37380_", "_37383_", "_37384_",
-  "_37386_", "_37387_", "_37388_", "_37389_", "_37390_", "_37391_", "_37392_", "_37393_", "_37394_",
-  "_37395_", "_37396_", "_37397_", "_37398_", "_37399_", "_37400_", "_37401_", "_37402_", "_37403_",
-  "_37404_", "_37405_", "_37406_", "_37407_", "_37408_", "_53414_", "_53415_",
+  "_37374_", "_37375_", "_37376_", "_37377_", "_37378_", "_37379_", "_37380_", "_37383_", "_37386_",
+  "_37387_", "_37388_", "_37389_", "_37390_", "_37392_", "_37393_", "_37394_", "_37395_", "_37396_",
+  "_37397_", "_37398_", "_37399_", "_37400_", "_37401_", "_37402_", "_37404_", "_37405_", "_37406_",
+  "_37407_", "_37408_", "_53414_", "_53415_",
   "u_axi_regs.min_kept*",
 ]
-reason = "the ECO removes the constant compare and the old CONTROL read logic that its new cones replace, and hangs the five MIN_KEPT flops on one cfg_clk leaf"
+reason = "the ECO removes the part of the constant compare and of the old CONTROL read logic that its new cones replace, and hangs the five MIN_KEPT flops on one cfg_clk leaf"
