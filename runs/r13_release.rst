@@ -237,6 +237,16 @@ right edge below the notch            6  (19,10) (20,10) (21,9) (21,10) (22,9) (
 left edge near the bottom             4  (0,0) (0,1) (0,3) (0,5)
 ================================  =====  ====================================================
 
+The deck's draw is not uniform. Were each draw a uniform fifth of the die
+(88 of 437 windows), a window would escape all 19 draws with a chance of
+0.8 to the 19th power, 1.4%, and about 5 of the 365 windows outside the notch
+would be left, not 83. The windows that hold the fewest signal wires, over
+the banks of the upper leg and the lower right, are judged least, and those
+above are judged by no draw. This is an open limit of what sign-off shows on
+this die. No run of the deck over the whole GDS was made, so in those 83
+windows only the routing check, on the technology LEF's rules over the whole
+die, judged the layout (0 markers in run r13).
+
 Twelve windows of the draws hold no layout of their own. Each carries only
 the notch blockage and the one tap that the check adds to every window for
 the latch-up rule, so each lies in the notch. That tap sits on the notch
