@@ -42,7 +42,7 @@ ECO_VARIABLES = NATROLITE_ECO_SETUP_MARGIN NATROLITE_ECO_HOLD_MARGIN NATROLITE_E
 FINAL_FILES = flow/final_report.tcl
 FINAL_VARIABLES = GDS_ALLOW_EMPTY USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes clock-arrival views image map clean \
+.PHONY: synth floorplan place ci-place cts route eco final signoff scan-enable-report at-speed-report hold-classes clock-arrival eco-rerouted-faults views image map clean \
   eco-tree eco-synth eco-cones eco-field eco-field-check eco-final eco-views FORCE
 FORCE:
 
@@ -333,6 +333,11 @@ hold-classes:
 	  HOLD_STAGE=$(HOLD_STAGE) HOLD_VARIANT=$(HOLD_VARIANT) \
 	  HOLD_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(HOLD_VARIANT)),_eco)/parasitics \
 	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/hold_classes.tcl'
+
+# flow/eco_rerouted.py on the routed ECO and on three bad copies of it
+eco-rerouted-faults: $(ECO_FIELD_DIR)/5_route.odb
+	openroad -python -no_splash -exit scripts/eco_rerouted_faults.py $(ECO_FIELD_START)/6_final.odb $< \
+	  --ledger $(ECO_FIELD_DIR)/eco_field_ledger.txt --work build/eco_rerouted_faults
 
 # Clock arrival at the sinks of the clock leaves that the ECO route moved, on
 # sign-off's extraction of release 1.1 and of the ECO at SS and FF. The nets
