@@ -70,3 +70,25 @@ except = [
   "u_axi_regs.min_kept*",
 ]
 reason = "the ECO removes the part of the constant compare and of the old CONTROL read logic that its new cones replace, and hangs the five MIN_KEPT flops on one cfg_clk leaf"
+
+# The ECO's own targets, derived from its plan before run r17
+# (runs/r17_release_1_2.rst, section Targets of the ECO):
+# - cells added: the plan's 72 gates and 5 flops, and at most 13 cells of the
+#   repairs on the global routes (9 in run r15, 6 in the trial of the plan);
+# - cells removed: the 31 cells that the plan's sweep removes, no margin;
+# - nets rerouted, counted as sign-off counts them (new, removed and changed
+#   nets): 83 new nets of the added cells, 31 removed, 103 nets that the patch
+#   strips and 6 that the hold buffers split, 223 in all, and at most 177 more
+#   that the router moves around them (r16 moved 41 and 128 beyond those it
+#   was given, and rewrote the rule marks of 22 more).
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 31
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
