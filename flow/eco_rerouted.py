@@ -67,15 +67,16 @@ def is_clock(net):
 
 
 def clock_kind(net):
-    """port, trunk or leaf: a leaf drives only the clock pins of registers and macros."""
+    """port, trunk or leaf: a trunk drives a cell that drives a clock net in
+    turn (a clock buffer, inverter or gate), a leaf drives none."""
     if net.getBTerms():
         return "port"
     for iterm in net.getITerms():
         if iterm.isOutputSignal():
             continue
-        master = iterm.getInst().getMaster()
-        if not (master.isSequential() or master.isBlock()) or master.getName().startswith("ICG"):
-            return "trunk"
+        for output in iterm.getInst().getITerms():
+            if output.isOutputSignal() and output.getNet() is not None and is_clock(output.getNet()):
+                return "trunk"
     return "leaf"
 
 
