@@ -344,7 +344,7 @@ eco-rerouted-faults: $(ECO_FIELD_DIR)/5_route.odb
 # are the leaves that flow/eco_rerouted.py lists for the route that was taken.
 CLOCK_ARRIVAL_DIR = build/clock_arrival
 CLOCK_ARRIVAL_SESSION = bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(1)/vars.sh && \
-  CLOCK_NETS="$$(cat $(CLOCK_ARRIVAL_DIR)/nets.txt)" CLOCK_DB=6_final.odb \
+  CLOCK_NETS="$$(cat $(CURDIR)/$(CLOCK_ARRIVAL_DIR)/nets.txt)" CLOCK_DB=6_final.odb \
   CLOCK_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(1)),_eco)/parasitics \
   CLOCK_ARRIVAL_OUT=$(CURDIR)/$(CLOCK_ARRIVAL_DIR)/$(1).tsv \
   openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/clock_arrival.tcl 2>&1 | \

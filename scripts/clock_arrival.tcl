@@ -3,8 +3,10 @@
 # Run in a flow session (make clock-arrival). CLOCK_NETS names the nets,
 # CLOCK_DB the database in RESULTS_DIR, CLOCK_SPEF_DIR the folder of the SS
 # and FF SPEF that sign-off extracted from it, and CLOCK_ARRIVAL_OUT the table
-# to write: net, sink, corner, late and early arrival of the clock at the
-# sink's clock pin in ps, from the path that the sink launches.
+# to write: net, sink, corner and the arrival of the clock's rising edge at
+# the sink's clock pin in ps. With both corners loaded, the late arrival is
+# the SS one and the early arrival the FF one, so the table gives the late
+# arrival at SS and the early arrival at FF.
 proc fail {message} {
   puts "FAIL clock_arrival: $message"
   exit 1
@@ -30,14 +32,13 @@ set ::clock_tree_built 1
 source $::env(NATROLITE_SDC)
 set_propagated_clock [all_clocks]
 
-# The launch clock's network delay from a path report
-proc latency {pin corner delay} {
-  set text [with_output_to_variable report_checks -from $pin -path_delay $delay -corner $corner \
-    -format full -digits 2]
-  if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $text -> value]} {
+# The clock's arrival at a pin, late (SS) or early (FF)
+proc arrival {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value]} {
     return ""
   }
-  return $value
+  return [format %.2f $value]
 }
 
 set block [ord::get_db_block]
@@ -54,13 +55,13 @@ foreach name $::env(CLOCK_NETS) {
       continue
     }
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-    foreach corner {slow fast} {
-      set late [latency [get_pins $pin] $corner max]
-      set early [latency [get_pins $pin] $corner min]
-      if {$late eq "" || $early eq ""} {
-        fail "no path from $pin at $corner"
+    set sta_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    foreach corner {SS FF} property {arrival_max_rise arrival_min_rise} {
+      set value [arrival $sta_pin $property]
+      if {$value eq ""} {
+        fail "no clock arrival at $pin at $corner"
       }
-      puts $out [join [list $name $pin $corner $late $early] "\t"]
+      puts $out [join [list $name $pin $corner $value] "\t"]
       incr rows
     }
   }

@@ -2,19 +2,23 @@
 # Change of clock arrival at the sinks of moved clock nets
 
 import argparse
+import os
 import sys
 
 
 def read(path):
     rows = {}
+    if not os.path.isfile(path):
+        print(f"FAIL compare_clock_arrival: {path} not found")
+        sys.exit(1)
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.rstrip("\n").split("\t")
-            if len(words) != 5:
-                print(f"FAIL compare_clock_arrival: {path} line {number} is not net, sink, corner, late, early")
+            if len(words) != 4:
+                print(f"FAIL compare_clock_arrival: {path} line {number} is not net, sink, corner, arrival")
                 sys.exit(1)
-            net, sink, corner, late, early = words
-            rows[(net, sink, corner)] = (float(late), float(early))
+            net, sink, corner, value = words
+            rows[(net, sink, corner)] = float(value)
     return rows
 
 
@@ -30,22 +34,22 @@ def main():
         return 1
     worst = {}
     new_sinks = set()
-    for key, (late, early) in sorted(after.items()):
+    for key, value in sorted(after.items()):
         net, sink, corner = key
         if key not in before:
             new_sinks.add((net, sink))
             continue
-        old_late, old_early = before[key]
-        entry = worst.setdefault((net, corner), [0.0, 0.0, "", 0])
-        entry[3] += 1
-        for index, change in enumerate((late - old_late, early - old_early)):
-            if abs(change) > abs(entry[index]):
-                entry[index] = change
-                entry[2] = sink
-    print("| clock net | corner | sinks compared | worst change of late arrival, ps | worst change of early arrival, ps |")
+        entry = worst.setdefault((net, corner), [0.0, "", 0])
+        entry[2] += 1
+        change = value - before[key]
+        if abs(change) >= abs(entry[0]):
+            entry[0] = change
+            entry[1] = sink
+    print("| clock net | arrival | sinks compared | worst change, ps | at |")
     print("|---|---|---|---|---|")
-    for (net, corner), (late, early, sink, count) in sorted(worst.items()):
-        print(f"| {net} | {'SS' if corner == 'slow' else 'FF'} | {count} | {late:+.2f} | {early:+.2f} |")
+    for (net, corner), (change, sink, count) in sorted(worst.items()):
+        kind = "late at SS" if corner == "SS" else "early at FF"
+        print(f"| {net} | {kind} | {count} | {change:+.2f} | {sink} |")
     for net, sink in sorted(new_sinks):
         print(f"new sink of {net}, not in release 1.1: {sink}")
     if not worst:

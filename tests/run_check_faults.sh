@@ -31,6 +31,15 @@ expect() {
     fi
 }
 
+# Clock arrival change at the moved clock leaves. The tables are the first six
+# rows of build/clock_arrival/base.tsv and eco.tsv of the trial of run r17
+# (head -6); the garbled one keeps three columns of the first three rows, and
+# the other one names another net (sed on the release's table).
+expect PASS clock_arrival_good python3 scripts/compare_clock_arrival.py $cases/clock_arrival_release.tsv $cases/clock_arrival_eco.tsv
+expect FAIL clock_arrival_garbled python3 scripts/compare_clock_arrival.py $cases/clock_arrival_release.tsv $cases/clock_arrival_garbled.tsv
+expect FAIL clock_arrival_disjoint python3 scripts/compare_clock_arrival.py $cases/clock_arrival_other.tsv $cases/clock_arrival_eco.tsv
+expect FAIL clock_arrival_missing python3 scripts/compare_clock_arrival.py $cases/clock_arrival_release.tsv $out/missing.tsv
+
 # SLVT share
 expect PASS slvt_good python3 scripts/check_slvt.py $cases/slvt_good.v
 expect FAIL slvt_over python3 scripts/check_slvt.py $cases/slvt_over.v

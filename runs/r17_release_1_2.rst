@@ -1,0 +1,163 @@
+Run r17: release 1.2 under the revised clock-wiring rule
+========================================================
+
+The clock-wiring rule of the ECO route changed after run r16 (architecture,
+section "Clock wiring in the ECO route (after run r16)"): the clock tree's
+cells, places, pins and sinks stay as in release 1.1, no clock trunk net and
+no clock port net is rerouted, and a clock leaf's wire may move where the
+router needs room, each moved leaf listed and measured. This record has two
+parts. The trial ran the changed ECO scripts in the clone of r16 on its
+release 1.1 build. Run r17 is one uninterrupted ``make signoff NUM_CORES=8``
+from a clean checkout, which builds release 1.1, judges it, builds the ECO
+and judges it.
+
+Changes before the trial
+------------------------
+
+- **Fanout (E10).** ``flow/eco_plan.py --layout`` shares the gates that
+  release 1.1's layout already has. A cone net of the patched synthesis
+  whose value equals that of a gate output of the released synthesis in
+  16,384 random patterns is a candidate. The layout must still hold that gate
+  with the same function. Each candidate is proven equal with ABC
+  (``&fraig`` on a miter of the two cones) before it is shared. Of the 150
+  cone nets, 80 were candidates, 7 of those were left open by ABC and not
+  shared, and the cones took 43 nets from existing gates. The plan copies 72
+  gates instead of 150 and removes 31 cells instead of 34: three gates of the
+  old CONTROL read logic (``_37384_``, ``_37391_``, ``_37403_``) now feed the
+  new cones. ``u_axi_regs.aw_held`` gets 2 new loads instead of 10, and the
+  held copies none.
+- **Electrical repair (E6).** ``flow/eco_field.tcl`` runs ``repair_design``
+  on the ECO's nets before its setup and hold repair, with the rest of the
+  design kept, and lists each cell that it adds.
+- **Route.** ``flow/eco_route.tcl`` has three routes, each a session that
+  saves its own database: *held* (the fourth route of r16: clock and port
+  nets held as special wires, now with their guides put back after it),
+  *repair* (route (a): the held route's database with those nets regular
+  again, so that the router mends what it now sees) and *free* (route (b):
+  the first route of r16, every wire open). The nets with non-default rules
+  give the router a copy of their wire and get their own back when the
+  router left its shapes as they were, so that no rule mark changes (r16's
+  first route wrote all 22 with taper marks). ``make eco-final`` takes the
+  repair route if the router's report is empty and ``flow/eco_rerouted.py``
+  passes, else the free route under the same judgement, else it stops. A
+  route that stops with DRT-1231 (a pin without access) strips the net on
+  that pin and runs again, up to five times.
+- **Rerouted-net check.** ``flow/eco_rerouted.py`` now fails on a rerouted
+  clock trunk net (a clock net that drives a cell whose output is a clock
+  net), a rerouted clock port net, and a net whose pins changed unless the
+  ECO's ledger names the net or every pin that it gained or lost belongs to a
+  cell that the ledger adds, removes or resizes. It lists each moved clock
+  leaf with its shapes changed. ``make eco-rerouted-faults`` runs it on the
+  routed ECO and on three bad copies of it.
+
+The trial
+---------
+
+Commands, in the clone of r16 with the scripts above copied in (commits
+eb38389 to 7e4d98e): the plan and the three sessions of
+``flow/eco_field.tcl`` by hand, then ``make eco-final NUM_CORES=8`` with the
+global-routed database marked old, ``signoff run
+signoff/natrolite_sne_eco.toml -j 6`` and ``make eco-rerouted-faults``.
+
+ECO to the global routes (``eco_field_*.log``): 77 cells added by the patch
+(72 gates and the 5 ``MIN_KEPT`` flops on ``clknet_4_7__leaf_cfg_clk``), 31
+removed, 103 nets stripped, 106 fillers moved out of the way; design repair
+added no cell; setup of the new paths +83.7 ps at SS before repair; hold
+repair added 6 buffers (``hold13831`` to ``hold13836``). Hold by class at FF
+after repair equals release 1.1's within 0.1 ps: ports +27.1, scan +28.5,
+core to cfg +27.8, cfg to core +27.8, core +13.4, cfg +15.0 ps. The own
+fanout check on ``eco_grt.odb`` passes: largest 23 sinks
+(``u_rotation_engine/idle_column[631]``), none over 24.
+
+Routes:
+
+=======  =======================================  =============================================================
+route    time                                     outcome
+=======  =======================================  =============================================================
+held     18 min                                   618 violations after iteration 0, 0 after five iterations
+repair   two attempts, 28 min                     attempt 1 stopped on DRT-1231 at
+                                                  ``g_lane[0].u_cov_lane.u_clear_copies/q[8]$_DFF_P_/SE``; its
+                                                  net ``net6428`` lost its wires; attempt 2 reached 0
+                                                  violations in iteration 0 and stopped on DRT-0206
+                                                  (checkConnectivity): the port net ``qry_data[134]`` lost
+                                                  its connection to ``hold13425/A``. Route (a) breaks a port
+                                                  pin, as the held port net ``axi_araddr[2]`` broke in r16's
+                                                  second route
+free     32 min (with the clean run of r17        519 violations after iteration 0, 0 after five iterations;
+         beside it)                               the 22 nets with rules got their own wires back
+=======  =======================================  =============================================================
+
+The judgement of the free route first failed: ``flow/eco_rerouted.py``
+read each master's sequential flag without Liberty, where it is false, so it
+called every clock leaf a trunk. Fixed in 7e4d98e (a trunk drives a cell
+that drives a clock net), the free route passed:
+
+::
+
+    eco_rerouted: clock leaf moved: clknet_leaf_488_core_clk_regs, 51 of its shapes differ (104 before), pins unchanged
+    eco_rerouted: clock leaf moved: clknet_4_7__leaf_cfg_clk, 98 of its shapes differ (63 before), pins changed by the ECO
+    eco_rerouted: 83 new nets routed, 31 nets removed, 147 nets rerouted, 2 clock leaves moved
+    PASS eco_rerouted: no clock trunk or clock port net rerouted, and every changed pin has an ECO reason
+
+Of the 147 rerouted nets, 103 changed their pins by the ECO and 44 did not.
+
+``make eco-rerouted-faults`` on the trial's routed database::
+
+    eco_rerouted_faults: good database: exit 0, PASS eco_rerouted: ...
+    eco_rerouted_faults: trunk (wire of clknet_0_core_clk removed): exit 1, FAIL eco_rerouted: 1 faults, such as clock trunk net clknet_0_core_clk rerouted (38 shapes differ)
+    eco_rerouted_faults: port (wire of cfg_clk removed): exit 1, FAIL eco_rerouted: 1 faults, such as clock port net cfg_clk rerouted (68 shapes differ)
+    eco_rerouted_faults: pins (u_selector/flip_reference\[32\]$_DFF_P_/SI disconnected from _00005_): exit 1, FAIL eco_rerouted: 1 faults, such as _00005_ changed its pins without an ECO reason: u_selector/flip_reference\[32\]$_DFF_P_/SI
+    PASS eco_rerouted_faults: the good database passes and each of the three bad copies fails
+
+Counts of rerouted nets
+-----------------------
+
+In r16, ``flow/eco_rerouted.py`` counted 178 rerouted nets on attempt 1 where
+sign-off counted 398, and 265 on attempt 4 where sign-off counted 470. The
+DEF files that sign-off's frozen check wrote for each (``start.def`` and
+``final.def``) were compared net by net, each net's routing statements as a
+set:
+
+=========  ========  ===========  ===========  ===================  =====================
+attempt    new nets  removed nets  routing text  eco_rerouted        sign-off nets_rerouted
+                                   differs
+=========  ========  ===========  ===========  ===================  =====================
+1          164       34           200          178                  398 = 164 + 34 + 200
+4          164       34           272          265                  470 = 164 + 34 + 272
+=========  ========  ===========  ===========  ===================  =====================
+
+Sign-off counts new, removed and changed nets together; ``eco_rerouted``
+counts only nets of release 1.1 that are still there and whose segments,
+vias or patch places changed, and gives the new and removed nets as figures
+of their own. The rest of the difference is in how a wire is written:
+
+- attempt 1: 22 nets, exactly the nets with non-default rules (``cfg_clk``,
+  ``core_clk``, ``core_clk_regs``, the eight ``cfg_clk_balance_net_*`` and
+  the ``clknet_0_*``, ``clknet_1_*`` and ``clknet_2_*`` trunk nets). Their
+  shapes are the same, but the router wrote every segment again with the
+  default rule, so the DEF marks each one ``TAPER``. Since this run the
+  route keeps those nets' own wires where their shapes did not move.
+- attempt 4: 7 nets (``_03032_``, ``_13805_``, ``_15917_``, ``_17436_``,
+  ``net13031``, ``net5978``, ``u_rotation_engine/_02879_``) with the same
+  segments and vias. On ``_03032_``, the one read in full, the final DEF
+  has one statement more than the start DEF, a patch
+  ``M4 ( 171765 88956 ) RECT ( -82 -12 -45 12 )``, while the Python
+  decoder finds one patch on that net in both databases; the other six were
+  not read.
+
+Targets of the ECO
+------------------
+
+Set in ``signoff/natrolite_sne_eco.toml`` before run r17 (commit 655cf3b),
+from the plan as the trial gave it:
+
+=============  ===  ==============================================================================
+figure         max  derivation
+=============  ===  ==============================================================================
+cells_added     90  77 cells of the plan (72 gates, 5 flops) and at most 13 repair cells (r15 took
+                    9 at the same margins, the trial 6)
+cells_removed   31  the plan's sweep; no margin, since the sweep is exact
+nets_rerouted  400  sign-off's count: 83 new nets, 31 removed, 103 stripped and 6 split by the hold
+                    buffers, 223 in all, and at most 177 more that the router moves around them (r16
+                    moved 41 and 128 beyond those it was given, and retagged 22)
+=============  ===  ==============================================================================
