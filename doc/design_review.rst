@@ -85,13 +85,13 @@ close it.
 =====  ======================================================  ========  ==================================================  ==========================================
 id     failing case                                            severity  fix, or reason for none                             covered by
 =====  ======================================================  ========  ==================================================  ==========================================
-E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        hold by class at global route in
-       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     ``runs/r16_release_1_2.rst``, equal to
-       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     release 1.1's at FF, and the ECO sign-
-       and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        off's slack: +5.8 ps at FF in both modes
-       that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the one detailed       on the fourth route of r16, a database
-                                                                         route.                                              that failed routing. Hold by class after
-                                                                                                                             extraction was not run. Open.
+E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        ``make hold-classes HOLD_STAGE=final`` on
+       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     sign-off's extraction of the trial of r17
+       core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     (``runs/r17_release_1_2.rst``): no class
+       and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        lost more than 1.1 ps against release 1.1
+       that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the detailed route.    at SS or FF; the new flops' leaf arrives
+                                                                         Closed on the trial of run r17.                     at most 2.4 ps later at its old sinks at
+                                                                                                                             SS.
 E2     The register run breaks on the patched RTL. CONTROL     medium    The model, the case generator and its cases change  the patched bench on RTL and both ECO
        reads 0x301 after reset, and the write of 0xFFFFFFFE              with the RTL and the bench in the ``eco/`` patch.   netlists within 40 s, and the mutant and
        with strobes 1110 sets ``MIN_KEPT`` to 31, so every               Each case header carries its kept count, and the    coverage bars on the patched copy. On RTL
@@ -124,11 +124,11 @@ E5     The route step's list of rerouted nets                  medium    Fixed. 
        unchanged wire differ, so every routed net, clock nets
        included, is listed as rerouted, and the ECO cannot
        show that it rerouted no clock net beyond the leaf.
-E6     The ECO repairs setup and hold on its new nets but      medium    Open. No ``repair_design`` was added. Sign-off's    sign-off's electrical check on attempts 1
-       never slew or capacitance. Each new flop takes the                electrical check passed on both routed ECO          and 4 of run r16 (13 of 13 items each).
-       drive of its synthesized DFFHQN, and the QN of SDFHx1             databases of run r16 without it, so the new nets    Open until a release 1.2 database exists.
-       at SS reaches the 320 ps Liberty limit at about 28 fF             meet their slew and capacitance limits there.
-       (272 ps at 23 fF, 535 ps at 46 fF). That is about 150
+E6     The ECO repairs setup and hold on its new nets but      medium    Fixed. ``flow/eco_field.tcl`` runs                  The trial of run r17: the repair added no
+       never slew or capacitance. Each new flop takes the                ``repair_design`` on the ECO's nets, with every     cell (``design repair: 0 cells added``),
+       drive of its synthesized DFFHQN, and the QN of SDFHx1             other net and cell kept, before its setup and hold  and sign-off's electrical check passed, 13
+       at SS reaches the 320 ps Liberty limit at about 28 fF             repair on the global routes, and lists each cell    of 13 items.
+       (272 ps at 23 fF, 535 ps at 46 fF). That is about 150             that it adds.
        um of wire at the platform's 0.17 fF/um, and every
        ``MIN_KEPT`` net runs from the AXI slave at the bottom
        edge to the count compare beside the matrix former.
@@ -153,8 +153,12 @@ E9     A comment that ``eco/01_rtl.patch`` adds to             low       Closed.
        from the first edge that samples ``axi_aresetn`` low.             R0 and sees 3 from the next core_clk edge. No
        The compare at R0 takes the old value, as the                     logic changed.
        specification states, and sees 3 from R0 + 1.
-E10    The copied cones of the CONTROL write and read logic    medium    Open. The ECO plan joins its gates to the nets      the own fanout check on the fourth route
-       load ``u_axi_regs.aw_held`` with 32 sinks and                     that exist and makes no register copy. A next ECO   of run r16 (7 of 8 own checks pass). Open.
-       ``u_held_copies/q[1]`` with 27, over the 24 that the              spreads the loads over the held copies or buffers
-       requirements allow a datapath register.                           them.
+E10    The copied cones of the CONTROL write and read logic    medium    Fixed. The plan takes each cone net that an         The own fanout check on the trial of run
+       load ``u_axi_regs.aw_held`` with 32 sinks and                     existing gate of release 1.1 already computes from  r17: largest 23 sinks, none over 24, at
+       ``u_held_copies/q[1]`` with 27, over the 24 that the              that gate, found by simulation and proven with      the global route and on the final
+       requirements allow a datapath register.                           ABC, instead of copying it: 72 gates copied         database.
+                                                                         instead of 150, and ``aw_held`` gains 2 loads
+                                                                         instead of 10. No load is moved between held
+                                                                         copies, which sign-off's equivalence could not
+                                                                         match.
 =====  ======================================================  ========  ==================================================  ==========================================

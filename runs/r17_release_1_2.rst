@@ -109,6 +109,48 @@ Of the 147 rerouted nets, 103 changed their pins by the ECO and 44 did not.
     eco_rerouted_faults: pins (u_selector/flip_reference\[32\]$_DFF_P_/SI disconnected from _00005_): exit 1, FAIL eco_rerouted: 1 faults, such as _00005_ changed its pins without an ECO reason: u_selector/flip_reference\[32\]$_DFF_P_/SI
     PASS eco_rerouted_faults: the good database passes and each of the three bad copies fails
 
+Sign-off of the trial (``signoff run signoff/natrolite_sne_eco.toml -j 6``
+on the free route, the configuration as of 83dce22, before the goals):
+SIGNOFF PASS, 30 checks pass, 4 not applicable (antenna, rebuilt, levels,
+faults). Frozen 7 of 7 (31 placement and 5 clock-tree changes allowed by its
+exceptions), routing 6 of 6, DRC 3 of 3 (0 judged markers), equivalence,
+gate simulation 24 of 24, slack 36 of 36. Figures: setup +21.8 ps at SS,
+hold +5.8 ps at FF, 89,801 cells placed, 13,299 um2 of cells, 75.1 mW, IR
+drop 2.73%, cells_added 83, cells_removed 31, nets_rerouted 261 (83 new, 31
+removed and the 147 that ``eco_rerouted`` lists).
+
+Hold by class after extraction on the trial (``make hold-classes
+HOLD_STAGE=final``, sign-off's SPEF of each build), in ps:
+
+=============  =========  =========  =========  =========
+class          1.1 SS     ECO SS     1.1 FF     ECO FF
+=============  =========  =========  =========  =========
+ports          +53.4      +53.6      +21.4      +21.4
+scan inputs    +50.5      +50.4      +15.9      +15.8
+core to cfg    +61.0      +62.3      +10.6      +9.5
+cfg to core    +107.6     +108.5     +28.0      +28.3
+core           +21.2      +21.3      +5.8       +5.8
+cfg            +40.2      +40.3      +14.3      +14.3
+=============  =========  =========  =========  =========
+
+No class lost more than 2 ps; the largest loss is 1.1 ps, core to cfg at
+FF (``u_axi_regs.axi_rdata[31]`` in both builds).
+
+Clock arrival at the moved leaves' sinks (``make clock-arrival``), late
+arrival at SS and early arrival at FF, ECO less release 1.1:
+
+==================================  ===========  =====  ============  =====================================
+clock net                           arrival      sinks  worst change  at
+==================================  ===========  =====  ============  =====================================
+``clknet_4_7__leaf_cfg_clk``        late at SS   10     +2.40 ps      ``u_axi_regs.w_strb[0]``
+``clknet_4_7__leaf_cfg_clk``        early at FF  10     +1.44 ps      ``u_axi_regs.w_strb[0]``
+``clknet_leaf_488_core_clk_regs``   late at SS   17     +0.13 ps      ``u_event_counters.write_count[5]``
+``clknet_leaf_488_core_clk_regs``   early at FF  17     +0.12 ps      ``u_event_counters.normal_count[11]``
+==================================  ===========  =====  ============  =====================================
+
+The new flops' leaf also gained its five ``MIN_KEPT`` sinks, which release
+1.1 does not have.
+
 Counts of rerouted nets
 -----------------------
 
