@@ -5,11 +5,25 @@ The clock-wiring rule of the ECO route changed after run r16 (architecture,
 section "Clock wiring in the ECO route (after run r16)"): the clock tree's
 cells, places, pins and sinks stay as in release 1.1, no clock trunk net and
 no clock port net is rerouted, and a clock leaf's wire may move where the
-router needs room, each moved leaf listed and measured. This record has two
-parts. The trial ran the changed ECO scripts in the clone of r16 on its
-release 1.1 build. Run r17 is one uninterrupted ``make signoff NUM_CORES=8``
-from a clean checkout, which builds release 1.1, judges it, builds the ECO
-and judges it.
+router needs room, each moved leaf listed and measured. This record has
+three parts:
+
+- the trial: the changed ECO scripts run in the clone of r16, on its release
+  1.1 build, partly by hand;
+- run r17: the ECO part of ``make signoff`` at commit 67e77d9 in the same
+  clone (``make eco-final NUM_CORES=8``, then the ECO's ``signoff run
+  --record``, ``scripts/own_checks.sh eco``, ``signoff run --release`` and
+  ``make eco-views``), with release 1.1's stages marked as built (``make
+  -o``). That build of release 1.1 is byte-identical to r13's (run r16), and
+  ``make signoff`` signed it off in r16;
+- the uninterrupted ``make signoff NUM_CORES=8`` from a clean checkout of
+  7e4d98e, started at 22:54. It did not finish: 33 minutes into release
+  1.1's detailed route, the kernel's out-of-memory killer ended the router
+  (29.1 GB) while a ``signoff run --release`` of the trial ran beside it.
+  Such a run takes about three and a half hours, which did not fit the rest
+  of the session, so it is open. An earlier clean run, at 655cf3b, was
+  stopped 48 minutes in, when the trial showed that its rerouted-net check
+  called every clock leaf a trunk (fixed in 7e4d98e).
 
 Changes before the trial
 ------------------------
@@ -118,6 +132,12 @@ gate simulation 24 of 24, slack 36 of 36. Figures: setup +21.8 ps at SS,
 hold +5.8 ps at FF, 89,801 cells placed, 13,299 um2 of cells, 75.1 mW, IR
 drop 2.73%, cells_added 83, cells_removed 31, nets_rerouted 261 (83 new, 31
 removed and the 147 that ``eco_rerouted`` lists).
+
+Own checks of the trial's final database (``bash scripts/own_checks.sh
+eco``): 8 passed, 0 failed. Scan flush of 8 chains and 10,736 flops (chain 7
+with the five new flops), its self-test, SLVT 20.5% of 89,801 cells, fanout
+largest 23 sinks (``u_rotation_engine/idle_column[631]``), utilization,
+stage use, clock tree and four-state all pass.
 
 Hold by class after extraction on the trial (``make hold-classes
 HOLD_STAGE=final``, sign-off's SPEF of each build), in ps:
