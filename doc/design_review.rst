@@ -86,11 +86,11 @@ close it.
 id     failing case                                            severity  fix, or reason for none                             covered by
 =====  ======================================================  ========  ==================================================  ==========================================
 E1     New flops on the ``cfg_clk`` leaf of the AXI read-data  high      The five flops go on a ``cfg_clk`` leaf that        ``make hold-classes HOLD_STAGE=final`` on
-       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     sign-off's extraction of the trial of r17
+       registers move that leaf's clock later. Hold from                 clocks no core_clk-to-cfg_clk endpoint. Hold by     sign-off's extraction of run r17 (and its trial)
        core_clk to cfg_clk at FF has +10.6 ps in release 1.1,            class is timed and repaired on the ECO's global     (``runs/r17_release_1_2.rst``): no class
        and the one trial that rerouted a ``cfg_clk`` net took            routes, with the extra 12 ps for ports, scan        lost more than 1.1 ps against release 1.1
        that class from -1.6 to -25.8 ps.                                 inputs and crossings, before the detailed route.    at SS or FF; the new flops' leaf arrives
-                                                                         Closed on the trial of run r17.                     at most 2.4 ps later at its old sinks at
+                                                                         Closed by run r17.                     at most 2.4 ps later at its old sinks at
                                                                                                                              SS.
 E2     The register run breaks on the patched RTL. CONTROL     medium    The model, the case generator and its cases change  the patched bench on RTL and both ECO
        reads 0x301 after reset, and the write of 0xFFFFFFFE              with the RTL and the bench in the ``eco/`` patch.   netlists within 40 s, and the mutant and
@@ -124,7 +124,7 @@ E5     The route step's list of rerouted nets                  medium    Fixed. 
        unchanged wire differ, so every routed net, clock nets
        included, is listed as rerouted, and the ECO cannot
        show that it rerouted no clock net beyond the leaf.
-E6     The ECO repairs setup and hold on its new nets but      medium    Fixed. ``flow/eco_field.tcl`` runs                  The trial of run r17: the repair added no
+E6     The ECO repairs setup and hold on its new nets but      medium    Fixed. ``flow/eco_field.tcl`` runs                  Run r17 and its trial: the repair added no 
        never slew or capacitance. Each new flop takes the                ``repair_design`` on the ECO's nets, with every     cell (``design repair: 0 cells added``),
        drive of its synthesized DFFHQN, and the QN of SDFHx1             other net and cell kept, before its setup and hold  and sign-off's electrical check passed, 13
        at SS reaches the 320 ps Liberty limit at about 28 fF             repair on the global routes, and lists each cell    of 13 items.
@@ -153,8 +153,8 @@ E9     A comment that ``eco/01_rtl.patch`` adds to             low       Closed.
        from the first edge that samples ``axi_aresetn`` low.             R0 and sees 3 from the next core_clk edge. No
        The compare at R0 takes the old value, as the                     logic changed.
        specification states, and sees 3 from R0 + 1.
-E10    The copied cones of the CONTROL write and read logic    medium    Fixed. The plan takes each cone net that an         The own fanout check on the trial of run
-       load ``u_axi_regs.aw_held`` with 32 sinks and                     existing gate of release 1.1 already computes from  r17: largest 23 sinks, none over 24, at
+E10    The copied cones of the CONTROL write and read logic    medium    Fixed. The plan takes each cone net that an         The own fanout check on run r17 and its
+       load ``u_axi_regs.aw_held`` with 32 sinks and                     existing gate of release 1.1 already computes from  trial: largest 23 sinks, none over 24, at
        ``u_held_copies/q[1]`` with 27, over the 24 that the              that gate, found by simulation and proven with      the global route and on the final
        requirements allow a datapath register.                           ABC, instead of copying it: 72 gates copied         database.
                                                                          instead of 150, and ``aw_held`` gains 2 loads

@@ -171,6 +171,65 @@ clock net                           arrival      sinks  worst change  at
 The new flops' leaf also gained its five ``MIN_KEPT`` sinks, which release
 1.1 does not have.
 
+Run r17
+-------
+
+``make eco-final NUM_CORES=8`` at 67e77d9 in the clone of r16 (00:06 to
+01:19 UTC), then ``signoff run signoff/natrolite_sne_eco.toml --record -j
+12`` (15 min), ``bash scripts/own_checks.sh eco``, ``signoff run --release``
+in its own ``--out`` and ``make eco-views``, one after the other
+(``chain17.sh`` outside the repository). Every figure of the ECO equals the
+trial's:
+
+- plan 72 gates and 5 flops, 31 cells removed, design repair 0 cells, hold
+  repair 6 buffers;
+- held route 0 violations; repair route stopped on DRT-1231 at the same SE
+  pin, then on DRT-0206 at ``qry_data[134]``; free route taken, with 0
+  violations in the router's report and ``eco_rerouted`` passing: 83 new
+  nets, 31 removed, 147 rerouted, 2 clock leaves moved
+  (``clknet_leaf_488_core_clk_regs``, 51 shapes; ``clknet_4_7__leaf_cfg_clk``,
+  98 shapes, the new flops' leaf), no trunk or clock port net rerouted.
+
+Sign-off of the ECO::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS natrolite_sne_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(``record`` is not applicable in a run with ``--record``: it wrote 17
+figures to ``runs/signoff.csv``.) The frozen items: ports, pins, pin order,
+outline, placement and clock tree 0 changes outside the exceptions, and no
+exception that matches nothing.
+
+==================================  ===============  ==================
+figure                              release 1.1 r13  release 1.2 r17
+==================================  ===============  ==================
+setup slack at SS                   +21.8 ps         +21.8 ps
+hold slack at FF                    +5.8 ps          +5.8 ps
+clock skew                          46.2 ps          46.4 ps
+cells after synthesis               83,209           83,253
+cells placed                        89,749           89,801
+cell area                           13,293 um2       13,299 um2
+power at SS on the workload         75.0 mW          75.1 mW
+IR drop                             2.73%            2.73%
+DRC judged markers                  0                0
+lines and branches covered          99.8%, 99.7%     99.8%, 99.7%
+cells added, removed, moved         \-               83, 31, 0
+nets rerouted (sign-off's count)    \-               261 (goal at most 400)
+==================================  ===============  ==================
+
+The goals hold: 83 cells added against at most 90, 31 removed against at
+most 31, 261 nets rerouted against at most 400.
+
+Hold by class after extraction (``make hold-classes HOLD_STAGE=final``) and
+clock arrival at the moved leaves (``make clock-arrival``) on r17's
+database give the same figures, to 0.1 ps, as the trial's two tables below:
+no class lost more than 1.1 ps, and the largest change of clock arrival at
+an old sink is +2.40 ps (late, SS) at ``u_axi_regs.w_strb[0]`` on the new
+flops' leaf.
+
 Counts of rerouted nets
 -----------------------
 

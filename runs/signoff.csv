@@ -19,7 +19,7 @@ natrolite_sne,wire_length_um,371908
 natrolite_sne_eco,bench_lanes,1
 natrolite_sne_eco,bench_latency,171
 natrolite_sne_eco,bench_normal_interval,16
-natrolite_sne_eco,cell_area_um2,13305.8
+natrolite_sne_eco,cell_area_um2,13299.2
 natrolite_sne_eco,core_area_um2,40759.6
 natrolite_sne_eco,die_area_um2,41641.9
 natrolite_sne_eco,excepted_endpoints,0
@@ -28,8 +28,8 @@ natrolite_sne_eco,hold_slack_ns,0.005766
 natrolite_sne_eco,latency_spread,0
 natrolite_sne_eco,normal_interval_excess,0
 natrolite_sne_eco,period_ns,0.889
-natrolite_sne_eco,power_mw,75.0629
+natrolite_sne_eco,power_mw,75.0533
 natrolite_sne_eco,setup_slack_ns,0.021766
 natrolite_sne_eco,synth_cells,83253
 natrolite_sne_eco,timed_endpoints,44104
-natrolite_sne_eco,wire_length_um,373987
+natrolite_sne_eco,wire_length_um,373354

@@ -11,8 +11,8 @@ unit.
 ![Routed layout of run r13: banks in light green, M9 straps upright, M8 straps across, the notch empty at the upper right](runs/r13_layout.png)
 
 The routed block of run r13 (commit c534f16), release 1.1, from the flow's
-final report. Release 1.2's ECO, from the trial of run r17, is in
-`runs/r17_trial_layout.png`.
+final report. Release 1.2's ECO, from run r17, is in
+`runs/r17_layout.png`.
 
 ## Targets and results
 
@@ -40,11 +40,12 @@ Release 1.1, run r13, commit c534f16, unless a row says otherwise.
 | power | reported | 75.0 mW at SS on the workload |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS, 29 (`runs/r13_release.rst`) |
 
-Release 1.2 (the ECO, trial of run r17, commits eb38389 to 7e4d98e): the
-same bench, coverage and mutant figures on the patched RTL and netlists;
-setup +21.8 ps at SS, hold +5.8 ps at FF, 89,801 cells placed, 75.1 mW, IR
-drop 2.73%, 83 cells added, 31 removed, 261 nets rerouted, SIGNOFF PASS with
-30 checks (`runs/r17_release_1_2.rst`).
+Release 1.2 (the ECO of run r17, commit 67e77d9, on release 1.1's final
+database): the same bench, coverage and mutant figures on the patched RTL
+and netlists; setup +21.8 ps at SS, hold +5.8 ps at FF, 89,801 cells placed,
+75.1 mW, IR drop 2.73%, 83 cells added (goal at most 90), 31 removed (at
+most 31), 0 moved, 261 nets rerouted (at most 400), largest fanout 23;
+SIGNOFF PASS with 29 checks (`runs/r17_release_1_2.rst`).
 
 ## Status
 
@@ -52,19 +53,21 @@ Closed, with the commit that gave the figures:
 
 - Release 1.1 is signed off (c534f16, run r13), and `make signoff` still
   rebuilds and signs it off (r16 at 2c626a3, and the first part of r17).
-- Release 1.2 (`CONTROL.MIN_KEPT`) is specified, verified on RTL, and its ECO
-  routes and signs off under the revised clock-wiring rule: the trial of r17
-  (7e4d98e) took the free route after the repair route broke a port pin,
-  moved two clock leaves (the new flops' own and
-  `clknet_leaf_488_core_clk_regs`, at most +2.4 ps of clock arrival), kept
-  every trunk and clock port net, passed the own fanout check (largest 23)
-  and gave SIGNOFF PASS.
+- Release 1.2 (`CONTROL.MIN_KEPT`) is specified, verified on RTL, routed
+  under the revised clock-wiring rule and signed off (run r17, 67e77d9):
+  `make eco-final` took the free route after the repair route broke a port
+  pin, moved two clock leaves (the new flops' own and
+  `clknet_leaf_488_core_clk_regs`, at most +2.4 ps of clock arrival at an
+  old sink), kept every trunk and clock port net, and gave SIGNOFF PASS with
+  the ECO's goals met and the own checks 8 of 8. Hold by class after
+  extraction is within 1.1 ps of release 1.1's.
 
 Open:
 
-- Run r17, the uninterrupted `make signoff` from a clean checkout of
-  7e4d98e, with its release 1.2 figures; `--release` and the views of
-  release 1.2 (`runs/r17_release_1_2.rst` says how far it got).
+- The uninterrupted `make signoff` from a clean checkout: r17's was ended
+  by the out-of-memory killer in release 1.1's detailed route, so the ECO
+  part was run on r16's release 1.1 build (byte-identical to r13's) with
+  `make -o` keeping release 1.1's stages (`runs/r17_release_1_2.rst`).
 - The control mutants 91 and 102, which the sign-off bench does not kill
   (the bar is met), in `signoff/pending`.
 - The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS).
