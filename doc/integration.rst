@@ -200,11 +200,16 @@ seven ``core_clk`` chains within one flop of each other and the ``cfg_clk``
 registers of the AXI slave on a chain of their own. The scan ports of chain 7
 are therefore timed against ``cfg_clk`` in the timing models.
 
-Release 1.2, which is not made yet (see the README), adds the five
-``MIN_KEPT`` flops of ``CONTROL`` to chain 7 on the ``cfg_clk`` leaf
-``clknet_4_7__leaf_cfg_clk``. Its ECO's global-routed database has chain 7
-at 195 flops and the other chains unchanged (run r15). No views of release
-1.2 have been written, so the table above stays that of release 1.1.
+Release 1.2 adds the register field ``CONTROL.MIN_KEPT`` (bits 12:8, reset
+value 3 by ``axi_aresetn``; interface specification, section Minimum kept
+count). Its five flops are scan flops on chain 7, clocked by the ``cfg_clk``
+leaf ``clknet_4_7__leaf_cfg_clk``, so in release 1.2 chain 7 holds 195 flops
+and the block 10,736 scan flops; the other chains are unchanged (final
+netlist of run r17, ``scripts/scan_chains.py``). Release 1.2 keeps release
+1.1's outline, pins, pin order, placement and clock tree cells (sign-off's
+frozen check, run r17), so the rest of this note holds for both releases.
+Its views are written by ``make eco-views`` to
+``build/natrolite_sne/views_eco/``.
 
 ``scan_en`` is held constant in both modes of the constraints, so sign-off
 times no path from it and the flow leaves its buffer tree out of timing

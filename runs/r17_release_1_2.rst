@@ -230,6 +230,19 @@ no class lost more than 1.1 ps, and the largest change of clock arrival at
 an old sink is +2.40 ps (late, SS) at ``u_axi_regs.w_strb[0]`` on the new
 flops' leaf.
 
+Own checks of r17's final database: 8 passed, 0 failed. ``signoff run
+signoff/natrolite_sne_eco.toml --release -j 12 --out
+build/signoff/release_eco``::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS natrolite_sne_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make eco-views`` wrote the views of release 1.2 and
+``scripts/check_views.py`` passed them: 10,736 scan flops, chain 7 195
+flops on ``cfg_clk``, chains 0 to 6 as in release 1.1; clock to output at
+worst 602.2 ps at SS and 378.2 ps at FF over 218 tables.
+
 Counts of rerouted nets
 -----------------------
 

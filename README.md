@@ -89,14 +89,25 @@ Open:
 |---|---|---|
 | 1.0 | r11, 293a15c | superseded: hold missed by 4.6 ps |
 | 1.1 | r13, c534f16 | signed off; `--release` PASS; views checked |
-| 1.2 | ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`) | trial of r17 signed off; clean run r17 and `--release` open |
+| 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`) | signed off; `--release` PASS (30 checks); views written by `make eco-views` and passed by `scripts/check_views.py` (chain 7: 195 flops); the clean uninterrupted `make signoff` is open |
+
+Release 1.2 is the ECO layout of run r17, built by `make eco-final` at
+commit 67e77d9 on release 1.1's final database, with the views and records
+of the commit that carries this section.
+`signoff run signoff/natrolite_sne_eco.toml --release` on it gives SIGNOFF
+PASS, 30 checks. Release 1.1 stays as it was: `make signoff` rebuilds and
+signs off release 1.1 before it builds the ECO (r16).
 
 Release 1.2 adds `MIN_KEPT` in CONTROL bits 12:8 (reset value 3 by
 `axi_aresetn`): a query is degenerate when it keeps fewer than
 max(3, `MIN_KEPT`) neighbors. Release 1.1's `rtl/` and `constraints/` stay
 frozen; the changes are the patches in `eco/`, and the layout is an ECO on
-release 1.1's final database that moves no cell of release 1.1. Its moved
-clock leaves and their arrival changes are in `runs/r17_release_1_2.rst`.
+release 1.1's final database that moves no cell of release 1.1: 83 cells
+added (72 gates, the 5 `MIN_KEPT` flops on chain 7, now 195 flops long, and 6
+hold buffers) and 31 removed. Two clock leaves moved, the new flops' own
+`clknet_4_7__leaf_cfg_clk` and `clknet_leaf_488_core_clk_regs`, with at most
++2.4 ps of clock arrival at an old sink; no clock trunk or clock port net
+moved (`runs/r17_release_1_2.rst`).
 
 ## Building and testing
 
