@@ -51,8 +51,9 @@ SIGNOFF PASS with 29 checks (`runs/r17_release_1_2.rst`).
 
 Closed, with the commit that gave the figures:
 
-- Release 1.1 is signed off (c534f16, run r13), and `make signoff` still
-  rebuilds and signs it off (r16 at 2c626a3, and the first part of r17).
+- Release 1.1 is signed off (c534f16, run r13). Run r16 rebuilt it in a
+  fresh clone (`make final`, byte-identical to r13) and `make signoff`
+  signed it off again at 2c626a3.
 - Release 1.2 (`CONTROL.MIN_KEPT`) is specified, verified on RTL, routed
   under the revised clock-wiring rule and signed off (run r17, 67e77d9):
   `make eco-final` took the free route after the repair route broke a port
@@ -95,8 +96,8 @@ Release 1.2 is the ECO layout of run r17, built by `make eco-final` at
 commit 67e77d9 on release 1.1's final database, with the views and records
 of the commit that carries this section.
 `signoff run signoff/natrolite_sne_eco.toml --release` on it gives SIGNOFF
-PASS, 30 checks. Release 1.1 stays as it was: `make signoff` rebuilds and
-signs off release 1.1 before it builds the ECO (r16).
+PASS, 30 checks. Release 1.1 stays as it was: `make signoff` builds and
+signs off release 1.1 before it builds the ECO, and did so in r16.
 
 Release 1.2 adds `MIN_KEPT` in CONTROL bits 12:8 (reset value 3 by
 `axi_aresetn`): a query is degenerate when it keeps fewer than
