@@ -304,19 +304,10 @@ eco-views: $(call RESULTS,eco)/6_final.gds
 	$(write_views)
 
 # Judge release 1.1's layout and then the ECO's, record the figures and run
-# the project's own checks on both. Every part runs whatever the verdicts
-# before it, and the last lines give both verdicts.
+# the project's own checks on both (scripts/make_signoff.sh). make signoff
+# exits 0 only when both releases give SIGNOFF PASS and both own-check runs pass.
 signoff: $(BUILD_DIR)/final.gds
-	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN).toml --record -j $(NUM_CORES) 2>&1 | tee build/signoff/$(DESIGN).log; \
-	  bash scripts/own_checks.sh base 2>&1 | tee build/signoff/own_checks_base.log; \
-	  $(MAKE) --no-print-directory eco-final NUM_CORES=$(NUM_CORES) 2>&1 | tee build/signoff/eco_build.log; \
-	  signoff run signoff/$(DESIGN)_eco.toml --record -j $(NUM_CORES) 2>&1 | tee build/signoff/$(DESIGN)_eco.log; \
-	  bash scripts/own_checks.sh eco 2>&1 | tee build/signoff/own_checks_eco.log; \
-	  echo "release 1.1: $$(tail -n 1 build/signoff/$(DESIGN).log)"; \
-	  echo "release 1.1 own checks: $$(tail -n 1 build/signoff/own_checks_base.log)"; \
-	  echo "release 1.2: $$(tail -n 1 build/signoff/$(DESIGN)_eco.log)"; \
-	  echo "release 1.2 own checks: $$(tail -n 1 build/signoff/own_checks_eco.log)"
+	MAKE="$(MAKE)" NUM_CORES=$(NUM_CORES) bash scripts/make_signoff.sh
 
 # Time the scan enable tree of the final database with the SS parasitics of sign-off
 scan-enable-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/scan_enable_report.tcl
@@ -358,8 +349,8 @@ clock-arrival:
 	test -s $(CLOCK_ARRIVAL_DIR)/nets.txt || { echo "clock-arrival: no moved clock leaf is listed"; exit 1; }
 	$(call CLOCK_ARRIVAL_SESSION,base)
 	$(call CLOCK_ARRIVAL_SESSION,eco)
-	python3 scripts/compare_clock_arrival.py $(CLOCK_ARRIVAL_DIR)/base.tsv $(CLOCK_ARRIVAL_DIR)/eco.tsv | \
-	  tee $(CLOCK_ARRIVAL_DIR)/compare.txt
+	bash -o pipefail -c 'python3 scripts/compare_clock_arrival.py $(CLOCK_ARRIVAL_DIR)/base.tsv $(CLOCK_ARRIVAL_DIR)/eco.tsv | \
+	  tee $(CLOCK_ARRIVAL_DIR)/compare.txt'
 
 # Place for CI without timing repair, from the floorplan of the main build
 $(BUILD_DIR)/ci/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMP_DIR)/ci-place.inputs
