@@ -268,27 +268,29 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMP_DIR)/final.inputs
 # Hand-off views: GDS, abstract LEF, a Liberty view for each corner, netlist,
 # SPEF and the SDC of both modes, checked at the end. Each Liberty view is
 # written in a session of its own, because with both corners loaded the fast
-# view takes the slow clock-to-output times. The views are timed from a copy
-# of the final SDC without set_driving_cell, because write_timing_model would
-# count the driving cell of the clock ports into every arc (25 ps), which the
-# chip times again on its own side. The abstract obstructs every occupied layer
-# over the bounding box, so its obstructions are clipped to the L.
+# view takes the slow clock-to-output times. The func SDC handed over is the
+# mode's constraints file, not the flow's 6_final.sdc, which leaves scan_en
+# free. The models are timed from a copy of it without set_driving_cell,
+# because write_timing_model would count the driving cell of the clock ports
+# into every arc (25 ps), which the chip times again on its own side. The
+# abstract obstructs every occupied layer over the bounding box, so its
+# obstructions are clipped to the L.
 VIEWS_DIR = $(BUILD_DIR)/$(if $(filter eco,$(VIEWS_VARIANT)),views_eco,views)
 VIEWS_ENV = cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(VIEWS_VARIANT)/vars.sh
 define write_views
 	$(call ORFS,$(VIEWS_VARIANT),vars)
 	mkdir -p $(VIEWS_DIR)
-	cp $(addprefix $(call RESULTS,$(VIEWS_VARIANT))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc) $(VIEWS_DIR)/
+	rm -f $(VIEWS_DIR)/6_final.sdc
+	cp $(addprefix $(call RESULTS,$(VIEWS_VARIANT))/,6_final.gds 6_final.v 6_final.spef) $(VIEWS_DIR)/
 	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(VIEWS_DIR)/
 	awk '/^set_driving_cell/ || joined { joined = /\\$$/; next } { print }' \
-	  $(call RESULTS,$(VIEWS_VARIANT))/6_final.sdc > $(VIEWS_DIR)/views_no_driver.sdc
+	  constraints/$(DESIGN)_func.sdc > $(VIEWS_DIR)/$(DESIGN)_models.sdc
 	for corner in slow fast; do \
-	  bash -o pipefail -c "$(VIEWS_ENV) && CORNERS=$$corner VIEWS_SDC=$(VIEWS_DIR)/views_no_driver.sdc \
+	  bash -o pipefail -c "$(VIEWS_ENV) && CORNERS=$$corner VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_models.sdc \
 	    VIEWS_DIR=$(VIEWS_DIR) VIEWS_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
 	    openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/flow/write_views.tcl 2>&1 | \
 	    tee $(BUILD_DIR)/logs/asap7/$(DESIGN)/$(VIEWS_VARIANT)/7_views_$$corner.log" || exit 1; \
 	done
-	rm $(VIEWS_DIR)/views_no_driver.sdc
 	bash -c "$(VIEWS_ENV) && python3 $(CURDIR)/flow/clip_abstract.py $(VIEWS_DIR)/$(DESIGN)_box.lef \
 	  $(VIEWS_DIR)/$(DESIGN).lef --steps \$$OUTLINE_STEPS"
 	rm $(VIEWS_DIR)/$(DESIGN)_box.lef

@@ -455,8 +455,10 @@ file                          contents
 ``6_final.v``                 scan-inserted netlist
 ``6_final.spef``              parasitics of the final database
 ``6_final.gds``               layout, with the bank cells empty
-``6_final.sdc``               constraints of the final database (mode func)
 ``natrolite_sne_func.sdc``    constraints of mode func
+``natrolite_sne_models.sdc``  constraints of mode func without
+                              ``set_driving_cell``, from which the models are
+                              written
 ``natrolite_sne_shift.sdc``   constraints of mode shift
 ``scan_chains.txt``           scan chains, as in the table above
 ============================  ======================================================

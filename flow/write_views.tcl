@@ -11,13 +11,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# Read the constraints without set_driving_cell
+# Read the parasitics, then the func constraints without set_driving_cell
 # The timing model would count the clock port's driving cell into every arc,
-# which the chip already times on its own side of the port.
-set views_sdc $::env(VIEWS_SDC)
-read_sdc $views_sdc
+# which the chip already times on its own side of the port. The input delays
+# refer to the register nearest the mean clock arrival, so the tree counts as
+# built and the parasitics come first.
 source $::env(LAYER_PARASITICS_FILE)
 read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set views_dir $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)

@@ -490,8 +490,9 @@ def check_files(views):
     names = {
         "lef": f"{DESIGN}.lef", "slow": f"{DESIGN}_slow.lib", "fast": f"{DESIGN}_fast.lib",
         "slow_record": f"{DESIGN}_slow.json", "fast_record": f"{DESIGN}_fast.json",
-        "gds": "6_final.gds", "netlist": "6_final.v", "spef": "6_final.spef", "sdc": "6_final.sdc",
-        "func_sdc": f"{DESIGN}_func.sdc", "shift_sdc": f"{DESIGN}_shift.sdc", "chains": "scan_chains.txt",
+        "gds": "6_final.gds", "netlist": "6_final.v", "spef": "6_final.spef",
+        "func_sdc": f"{DESIGN}_func.sdc", "models_sdc": f"{DESIGN}_models.sdc", "shift_sdc": f"{DESIGN}_shift.sdc",
+        "chains": "scan_chains.txt",
     }
     found = {}
     for key, name in names.items():
@@ -501,6 +502,60 @@ def check_files(views):
         else:
             fail(f"{name} is missing or empty in {views}")
     return found
+
+
+# Case analysis and exceptions of the delivered constraints
+
+SDC_CONTROLS = ("set_case_analysis", "unset_case_analysis", "set_false_path", "set_multicycle_path",
+                "set_max_delay", "set_min_delay", "set_disable_timing", "set_clock_groups", "reset_path")
+
+
+def sdc_commands(path):
+    """Each command of an SDC file on one line, comments left out."""
+    commands = []
+    pending = ""
+    for line in open(path):
+        line = line.rstrip("\n")
+        if not pending and line.lstrip().startswith("#"):
+            continue
+        if line.endswith("\\"):
+            pending += line[:-1] + " "
+            continue
+        text = pending + line
+        for mark in "{}[]":
+            text = text.replace(mark, f" {mark} " if mark in "[]" else " ")
+        command = " ".join(text.split())
+        pending = ""
+        if command:
+            commands.append(command)
+    return commands
+
+
+def sdc_controls(path):
+    return sorted(command for command in sdc_commands(path) if command.split()[0] in SDC_CONTROLS)
+
+
+def check_constraints(found):
+    """The func SDC and the models' SDC carry exactly the locked func constraints' case analysis and exceptions."""
+    locked_path = os.path.join(ROOT, "constraints", f"{DESIGN}_func.sdc")
+    locked = sdc_controls(locked_path)
+    for key, label in (("func_sdc", "func SDC"), ("models_sdc", "models' SDC")):
+        if key not in found:
+            continue
+        delivered = sdc_controls(found[key])
+        extra = [command for command in delivered if command not in locked]
+        lost = [command for command in locked if command not in delivered]
+        if extra or lost:
+            fail(f"the {label} differs from the func constraints in case analysis or exceptions: "
+                 f"added {extra or 'none'}, missing {lost or 'none'}")
+        else:
+            passed(f"{label}: case analysis and exceptions as in the func constraints ({'; '.join(locked) or 'none'})")
+    if "models_sdc" in found:
+        drivers = [command for command in sdc_commands(found["models_sdc"]) if command.startswith("set_driving_cell")]
+        if drivers:
+            fail(f"the models' SDC sets a driving cell: {drivers[0]}")
+        else:
+            passed("models' SDC without set_driving_cell")
 
 
 def check_other(found):
@@ -597,6 +652,7 @@ def main():
         compare_corners(slow, fast)
 
     check_other(found)
+    check_constraints(found)
 
     if failures:
         print(f"FAIL check_views: {len(failures)} faults")

@@ -82,7 +82,7 @@ expect FAIL bump_sources_moved bash scripts/check_bump_sources.sh "$out/power_mo
 expect FAIL bump_sources_missing bash scripts/check_bump_sources.sh "$out/missing.toml"
 
 # Hand-off views, on folders written from the hand-made case
-for fault in good notch_obstruction axi_core_clk same_corner pin_order budget missing_fast; do
+for fault in good notch_obstruction axi_core_clk same_corner pin_order budget missing_fast func_scan_free models_driver; do
     echo "      writing views case $fault"
     if ! python3 $cases/views_case.py "$fault" "$out/views_$fault" >"$out/views_case_$fault.log" 2>&1; then
         echo "WRONG views case $fault could not be written (see $out/views_case_$fault.log)"

@@ -18,6 +18,8 @@ FAULTS = {
     "pin_order": "qry_data[3] and qry_data[4] exchanged on the notch edge",
     "budget": "qry_data[7] needing 400 ps of setup at SS",
     "missing_fast": "no FF model",
+    "func_scan_free": "a func SDC with scan_en free and a false path from it, as the flow's own constraints have",
+    "models_driver": "a models' SDC that keeps set_driving_cell",
 }
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
@@ -157,10 +159,16 @@ def main():
         handle.write("module natrolite_sne (core_clk, scan_in, scan_out);\n  SDFHx1_ASAP7_75t_R flop (.CLK(core_clk));\nendmodule\n")
     with open(os.path.join(arguments.output, "6_final.spef"), "w") as handle:
         handle.write('*SPEF "IEEE 1481-1998"\n*DESIGN "natrolite_sne"\n*D_NET core_clk 1.0\n*END\n')
-    with open(os.path.join(arguments.output, "6_final.sdc"), "w") as handle:
-        handle.write("create_clock -name core_clk -period 889.0000 [get_ports {core_clk}]\n")
     for mode in ("func", "shift"):
         shutil.copy(os.path.join(ROOT, "constraints", f"natrolite_sne_{mode}.sdc"), arguments.output)
+    func = open(os.path.join(ROOT, "constraints", "natrolite_sne_func.sdc")).read()
+    with open(os.path.join(arguments.output, "natrolite_sne_models.sdc"), "w") as handle:
+        for line in func.splitlines():
+            if fault == "models_driver" or not line.startswith("set_driving_cell"):
+                handle.write(line + "\n")
+    if fault == "func_scan_free":
+        with open(os.path.join(arguments.output, "natrolite_sne_func.sdc"), "a") as handle:
+            handle.write("unset_case_analysis [get_ports scan_en]\nset_false_path -from [get_ports scan_en]\n")
     with open(os.path.join(arguments.output, "scan_chains.txt"), "w") as handle:
         for index in range(8):
             handle.write(f"{index} {1300 if index < 7 else 420} {index % 2} {'core_clk' if index < 7 else 'cfg_clk'}\n")
