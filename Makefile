@@ -318,12 +318,14 @@ scan-enable-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_
 at-speed-report: ; FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(NUM_CORES) -exit scripts/at_speed_report.tcl
 
 # Hold slack by path class at one stage: HOLD_STAGE=cts, grt or final, and
-# HOLD_VARIANT=eco for the ECO of release 1.2 (grt or final)
+# HOLD_VARIANT=eco for the ECO of release 1.2 (grt or final). HOLD_MODE=func
+# or shift times a mode's own constraints instead of the flow's.
 HOLD_STAGE ?= final
 HOLD_VARIANT ?= base
+HOLD_MODE ?= flow
 hold-classes:
 	bash -o pipefail -c 'cd $(FLOW_HOME) && source $(BUILD_DIR)/objects/asap7/$(DESIGN)/$(HOLD_VARIANT)/vars.sh && \
-	  HOLD_STAGE=$(HOLD_STAGE) HOLD_VARIANT=$(HOLD_VARIANT) \
+	  HOLD_STAGE=$(HOLD_STAGE) HOLD_VARIANT=$(HOLD_VARIANT) HOLD_MODE=$(HOLD_MODE) \
 	  HOLD_SPEF_DIR=$(CURDIR)/build/signoff/$(DESIGN)$(if $(filter eco,$(HOLD_VARIANT)),_eco)/parasitics \
 	  openroad -no_splash -threads $(NUM_CORES) -exit $(CURDIR)/scripts/hold_classes.tcl'
 

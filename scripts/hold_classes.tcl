@@ -35,8 +35,16 @@ if {$stage eq "final"} {
 }
 
 # Load the stage and its wires
+# A mode's own constraints are read alone, without the flow's SDC.
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "flow"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $database $constraints
+if {$mode eq "flow"} {
+  load_design $database $constraints
+} else {
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$database
+  source $::env(LAYER_PARASITICS_FILE)
+}
 if {$stage eq "cts"} {
   estimate_parasitics -placement
 } elseif {$stage eq "grt"} {
@@ -48,10 +56,19 @@ if {$stage eq "cts"} {
 }
 
 # Read the constraints with the budgets measured on these wires
+# HOLD_MODE flow (the default) reads the flow's settings, with scan_en free so
+# that shift paths are timed too; func and shift read a mode's own file as it
+# stands, which is what sign-off times.
 set ::clock_tree_built 1
-source $::env(NATROLITE_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+if {$mode eq "flow"} {
+  source $::env(NATROLITE_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+} elseif {$mode in {func shift}} {
+  read_sdc [file join [file dirname $::env(NATROLITE_SDC)] natrolite_sne_$mode.sdc]
+} else {
+  fail "HOLD_MODE is '$mode', not flow, func or shift"
+}
 set_propagated_clock [all_clocks]
 
 # Group the endpoints
@@ -70,6 +87,9 @@ set classes [list \
   cfg [list -from [all_registers -clock cfg_clk] -to [get_clocks cfg_clk]]]
 
 # Report the worst endpoint and the count under 0 and 15 ps of each class
+if {$mode ne "flow"} {
+  set classes {}
+}
 foreach corner {slow fast} {
   foreach {name arguments} $classes {
     set paths [find_timing_paths -path_delay min {*}$arguments -corner $corner \
@@ -95,6 +115,36 @@ foreach corner {slow fast} {
     }
     puts [format "hold %-6s %-5s %-12s %6d endpoints, worst %7.1f ps at %s, %d under 0, %d under 15 ps" \
       $stage $corner $name [llength $paths] $worst $endpoint $negative $short]
+  }
+}
+# Split every endpoint between the bank inputs and the rest
+# fakeram_256x64 has a typical view only, with a flat hold constraint at every
+# corner, so a figure at a bank input is an estimate.
+foreach corner {slow fast} {
+  set paths [find_timing_paths -path_delay min -corner $corner \
+    -group_path_count 30000 -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "no hold path at $corner"
+  }
+  set worst [dict create banks {} other {}]
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    set part other
+    if {[get_property $pin is_port] == 0 && \
+        [get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+      set part banks
+    }
+    set slack [get_property $path slack]
+    if {[dict get $worst $part] eq "" || $slack < [lindex [dict get $worst $part] 0]} {
+      dict set worst $part [list $slack [get_full_name $pin]]
+    }
+  }
+  foreach part {banks other} {
+    if {[dict get $worst $part] eq ""} {
+      fail "no hold path to the $part endpoints at $corner"
+    }
+    lassign [dict get $worst $part] slack endpoint
+    puts [format "hold %-6s %-5s %-5s endpoints %-6s worst %7.1f ps at %s" $stage $corner $mode $part $slack $endpoint]
   }
 }
 puts "PASS hold_classes: $stage"
