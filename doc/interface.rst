@@ -104,7 +104,9 @@ frame, so at most one query is accepted a frame. The first cycle after a
 
 ``qry_ready`` is low in a frame when any of these holds:
 
-* intake is disabled (``CONTROL.INTAKE_EN`` is 0),
+* intake is disabled (``CONTROL.INTAKE_EN`` is 0). ``qry_ready`` takes
+  ``INTAKE_EN`` from before the edge that starts the frame, so a write at that
+  edge acts from the next frame,
 * the previous query was a two-frame query (see below) and this is the frame
   after its acceptance,
 * all Q credits are taken. A credit is taken when a query is accepted and is
@@ -122,15 +124,19 @@ transferred at that same edge, and no older normal is waiting. While
 ``nrm_ready`` stays high this always holds, so every normal has latency L.
 Otherwise the normal waits in order behind the older ones, leaves later, sets
 ``STATUS.LATE`` and counts in ``LATE_COUNT``. ``nrm_valid`` and ``nrm_data``
-hold until the transfer.
+hold until the transfer. A waiting normal is loaded at the edge at which the
+output register frees up.
 
 Point writes
 ------------
 
 A point write stores ``pw_point`` in slot ``pw_slot`` of the window.
-``pw_ready`` is low only while the four-entry write buffer is full. At full
-query rate at least two writes a frame are accepted, and one a cycle while no
-gather runs.
+``pw_ready`` is low only while the four-entry write buffer is full. While no
+gather runs, one write a cycle is accepted. At full query rate, that is while a
+query is accepted in every frame, at least two writes a frame are accepted with
+two lanes. With one lane the buffer retires in order and a query can read the
+bank of the head write in 14 of its 16 cycles, so at least one write a frame is
+accepted on average, and a single frame can pass with none.
 
 A query sees every point write accepted at an earlier edge than the query and
 no point write accepted at the same edge or later.
@@ -144,7 +150,8 @@ is OKAY. Byte enables apply to the read-write registers, and a write to
 ``ORIGIN_COMMIT`` or ``STATUS`` acts only when ``axi_wstrb[0]`` is set. In
 ``CONTROL``, ``INTAKE_EN`` is written through byte lane 0 and ``MIN_KEPT``
 through byte lane 1. Bits 7:1 and 31:13 of ``CONTROL`` read as zero and ignore
-writes.
+writes. In the other registers, bits outside the fields that the table gives
+read as zero and ignore writes, and ``ORIGIN_COMMIT`` reads as zero.
 
 ======  ===============  ======  ===========  =====================================================
 offset  name             access  reset        fields
@@ -173,10 +180,12 @@ and the counters are in the ``core_clk`` domain and reset by ``core_rst_n``
 only. The other registers are reset by ``axi_aresetn`` only.
 
 The slave takes a write address and its data in either order or together, and
-performs the write at the edge at which ``axi_bvalid`` rises. It takes a new
-write address only after the response is transferred. A read address is
-answered with ``axi_rvalid`` from the next edge, with the values from before
-the edge at which the address was taken. Reads and writes are independent.
+performs the write at the edge at which ``axi_bvalid`` rises. ``axi_bvalid``
+rises at the edge that takes the later of the address and the data. The slave
+takes a new write address only after the response is transferred. A read
+address is answered with ``axi_rvalid`` from the next edge, with the values
+from before the edge at which the address was taken. Reads and writes are
+independent.
 
 Minimum kept count
 ~~~~~~~~~~~~~~~~~~
@@ -253,6 +262,8 @@ edge R0. The first edge after the reset that samples it high is edge E0.
   after the reset the contents of all 2,048 slots are undefined: the kNN unit
   must write a slot again before any query reads it.
 * The event counters and ``STATUS.LATE`` are zero from the edge after R0.
+* Whether a normal that falls due at R0 itself sets ``STATUS.LATE``, as a read
+  taken at R0 + 1 returns it, is left open.
 * The first cycle after E0 is the first cycle of a frame, and a query or a
   point write can be accepted at the edge that ends it.
 * The registers on ``cfg_clk`` keep their values, the committed origin too.

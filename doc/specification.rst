@@ -91,8 +91,7 @@ slot order (at most 16 cycles), and the intake skips the next frame.
 
 With one lane, reads are issued one a cycle in slot order, exactly V cycles,
 and the reads of the next query follow with no bubble. A query with more than
-14 valid neighbors in one bank holds the scheduler for two frames, so that a
-buffered write to that bank gets at least two free cycles in every 16.
+14 valid neighbors in one bank holds the scheduler for two frames.
 
 The 8-to-LANES crossbar takes the read data of the bank that each lane read in
 the previous cycle.
@@ -116,8 +115,12 @@ the query) or younger (accepted in the query's acceptance cycle or later).
 These three rules give the ordering of the interface specification: a query
 sees every point write accepted in an earlier cycle and no write accepted in
 its own cycle or later. ``pw_ready`` is a register and is high while the buffer
-will have a free entry in the next cycle. At full query rate the buffer
-retires at least two writes a frame, and one a cycle while no gather runs.
+will have a free entry in the next cycle. While no gather runs, one write a
+cycle is accepted. At full query rate, that is while a query is accepted in
+every frame, at least two writes a frame are accepted with two lanes. With one
+lane the buffer retires in order and a query can read the bank of the head
+write in 14 of its 16 cycles, so at least one write a frame is accepted on
+average, and a single frame can pass with none.
 
 Covariance lanes
 ~~~~~~~~~~~~~~~~
@@ -361,9 +364,11 @@ extent (mm)  noise (mm)  mean (deg)  99th pct. (deg)  max (deg)
 2000         10          0.046       0.096            0.124
 ===========  ==========  ==========  ===============  ==========
 
-The length of the normal is within 3.0e-4 of one in every case. The plane x + z = 0, which
-mixes two columns in every sweep, and its y and xy variants are held within
-0.2 degrees by the model tests.
+In this sample the length of the normal is within 3.0e-4 of one. The largest
+figures vary from sample to sample, and seeds 2 and 3 with the same count give
+angles of up to 0.144 degrees and length errors of up to 3.3e-4. The plane
+x + z = 0, which mixes two columns in every sweep, and its y and xy variants
+are held within 0.2 degrees by the model tests.
 
 Clocks, resets and test
 -----------------------

@@ -23,7 +23,7 @@ Release 1.1, run r13, commit c534f16, unless a row says otherwise.
 | throughput | 12 cycles a normal with two lanes, 16 with one | 16 (LANES = 1) on RTL and both netlists; 12 on the two-lane build (`tests/run_lanes2.sh`, CI) |
 | latency | the same for every normal, at most 216 cycles | 171 on every normal; 175 with two lanes |
 | function | bit-exact against the reference model | 24 of 24 bench runs on RTL and both netlists, all 64 bits |
-| normal accuracy | stated in the specification | mean 0.046 degrees, largest 0.134 (`model/accuracy.py`, e18f57a) |
+| normal accuracy | stated in the specification | mean 0.046 degrees, largest 0.134 on the seed-1 sample of 3,000 planes a row (`model/accuracy.py --count 3000 --seed 1`, e18f57a) |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20 |
 | coverage | 90% of lines and branches | 99.8% and 99.7% |
 | four-state reset | no control output unknown after reset | 5 of 5 runs pass (`scripts/own_checks.sh`) |
