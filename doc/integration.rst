@@ -479,8 +479,11 @@ notch's vertical edge, 61 on its horizontal edge, 66 on the left edge and 127
 on the bottom edge) matched the pin order table above, layers included.
 
 Each timing model is written in a session that holds only its own corner, from
-the final constraints without ``set_driving_cell``, so no arc contains the
-delay of a driving cell at the clock ports. The ``axi_*`` ports are timed
+the constraints of mode func without ``set_driving_cell``
+(``natrolite_sne_models.sdc``), so no arc contains the delay of a driving cell
+at the clock ports. ``check_views.py`` fails if that file or the delivered
+``natrolite_sne_func.sdc`` differs from the constraints of mode func in case
+analysis or exceptions, or if the models' file sets a driving cell. The ``axi_*`` ports are timed
 against ``cfg_clk`` and every other port against ``core_clk``. A query or
 point write input (``qry_*``, ``pw_*``) has 356 ps of the period outside the
 block, measured from the mean register arrival of ``core_clk``. Its setup
