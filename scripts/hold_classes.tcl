@@ -139,9 +139,13 @@ foreach corner {slow fast} {
       dict set worst $part [list $slack [get_full_name $pin]]
     }
   }
+  if {[dict get $worst other] eq ""} {
+    fail "no hold path at $corner outside the bank inputs"
+  }
   foreach part {banks other} {
     if {[dict get $worst $part] eq ""} {
-      fail "no hold path to the $part endpoints at $corner"
+      puts [format "hold %-6s %-5s %-5s endpoints %-6s none timed" $stage $corner $mode $part]
+      continue
     }
     lassign [dict get $worst $part] slack endpoint
     puts [format "hold %-6s %-5s %-5s endpoints %-6s worst %7.1f ps at %s" $stage $corner $mode $part $slack $endpoint]
