@@ -335,8 +335,12 @@ SS parasitics of sign-off and the constraints of mode func. The report sorts
 the scan flops and clock gates by clock and gives, for each pair of launch
 and capture clocks, the number of endpoints, the spacing of the tightest
 edge pair and the worst setup slack. Its ``core_clk`` figure, +21.8 ps, is
-sign-off's worst setup slack. Hold is that of mode func, met at every corner
-in run r13 (+5.8 ps at FF). ``AT_SPEED_DB``, ``AT_SPEED_SPEF`` and
+sign-off's worst setup slack. Hold is that of mode func and is met at every
+corner. Its worst in run r13 is +5.8 ps at FF at a bank input (``addr_in[1]``
+of bank 3). That figure is an estimate, because the banks have a typical view
+only, with a flat 50 ps hold constraint at every corner. Every other endpoint
+has at least +10.6 ps at FF in modes func and shift (run r18, ``make
+hold-classes HOLD_MODE=func`` and ``shift``). ``AT_SPEED_DB``, ``AT_SPEED_SPEF`` and
 ``AT_SPEED_SDC`` select another database, SPEF or constraint file.
 
 The paths below are timed in mode func but not tested at speed. The figures
@@ -496,7 +500,9 @@ at both corners. ``check_views.py`` checks this for every such input with
 10 ps of tolerance, because the constraints refer the input delay to the
 register nearest the mean arrival rather than to the mean itself.
 
-The views of run r13 give these figures. They were not compared with the
+The views of run r13 give these figures, and ``check_views.py`` read the same
+worst setup, arrival and clock-to-output figures in the views of run r18,
+written from the constraints of mode func. They were not compared with the
 block's own timing reports port by port.
 
 ======================================  ==========  ==========

@@ -16,7 +16,9 @@ final report. Release 1.2's ECO, from run r17, is in
 
 ## Targets and results
 
-Release 1.1, run r13, commit c534f16, unless a row says otherwise.
+Release 1.1, run r13, commit c534f16, unless a row says otherwise. Run r18
+rebuilt it from a clean checkout of 621269f with `make signoff`, which wrote
+the same sign-off figures (`runs/r18_clean_signoff.rst`).
 
 | target | required | measured |
 |---|---|---|
@@ -33,7 +35,7 @@ Release 1.1, run r13, commit c534f16, unless a row says otherwise.
 | engine stage use | every stage 75% to 100% of the period | 81.3% to 96.0% |
 | datapath register fanout | at most 24 sinks | largest 23 |
 | setup | 889 ps at SS, every mode and corner | +21.8 ps at SS |
-| hold | met at every corner | +5.8 ps at FF |
+| hold | met at every corner | +5.8 ps at FF at the bank inputs (`g_bank[3].bank_addr[1]` to the bank's `addr_in[1]`), an estimate on the typical-only bank view; +10.6 ps at FF at every other endpoint (`u_axi_regs.axi_rdata[31]`, r18) |
 | clock trees | balanced, banks on the register tree | skew 46.2 ps, port skew 16.1 ps |
 | routing, DRC, LVS | clean | 0 router markers, 0 judged DRC markers, LVS clean |
 | IR drop | 3% at SS at the assumed bumps | 2.73% on VSS |
@@ -42,8 +44,10 @@ Release 1.1, run r13, commit c534f16, unless a row says otherwise.
 
 Release 1.2 (the ECO of run r17, commit 67e77d9, on release 1.1's final
 database): the same bench, coverage and mutant figures on the patched RTL
-and netlists; setup +21.8 ps at SS, hold +5.8 ps at FF, 89,801 cells placed,
-75.1 mW, IR drop 2.73%, 83 cells added (goal at most 90), 31 removed (at
+and netlists; setup +21.8 ps at SS; hold +5.8 ps at FF at the bank inputs
+(an estimate on the typical-only bank view), and +9.5 ps at FF between
+`core_clk` and `cfg_clk`, the worst other class (r17's `make hold-classes`);
+89,801 cells placed, 75.1 mW, IR drop 2.73%, 83 cells added (goal at most 90), 31 removed (at
 most 31), 0 moved, 261 nets rerouted (at most 400), largest fanout 23;
 SIGNOFF PASS with 29 checks (`runs/r17_release_1_2.rst`).
 
@@ -65,10 +69,19 @@ Closed, with the commit that gave the figures:
 
 Open:
 
-- The uninterrupted `make signoff` from a clean checkout: r17's was ended
-  by the out-of-memory killer in release 1.1's detailed route, so the ECO
-  part was run on r16's release 1.1 build (byte-identical to r13's) with
-  `make -o` keeping release 1.1's stages (`runs/r17_release_1_2.rst`).
+- The uninterrupted `make signoff` from a clean checkout, and its exit
+  status. Run r18 (a clean checkout of 621269f) rebuilt release 1.1 and
+  signed it off again with r13's figures (SIGNOFF PASS, 28 checks, own
+  checks 8 of 8), then built release 1.2's ECO with r17's figures (free
+  route taken, 83 nets new, 31 removed, 147 rerouted, two clock leaves
+  moved). It was stopped by hand during release 1.2's sign-off when its
+  time ran out, so release 1.2's verdicts and the exit status were not seen
+  (`runs/r18_clean_signoff.rst`).
+- Hold at the bank inputs rests on the banks' typical-only view, whose flat
+  50 ps hold check the flow uses at every corner, so the block's worst hold
+  figure (+5.8 ps at FF) is an estimate with no fast view and no margin
+  behind it. Every other endpoint of release 1.1 has at least +10.6 ps at
+  FF (r18), and release 1.2's worst other class has +9.5 ps (r17).
 - The control mutants 91 and 102, which the sign-off bench does not kill
   (the bar is met), in `signoff/pending`.
 - The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS).
@@ -89,7 +102,7 @@ Open:
 | release | build | state |
 |---|---|---|
 | 1.0 | r11, 293a15c | superseded: hold missed by 4.6 ps |
-| 1.1 | r13, c534f16 | signed off; `--release` PASS; views checked |
+| 1.1 | r13, c534f16; rebuilt by r18 at 621269f | signed off; `--release` PASS; views checked (r18's, written from the mode func constraints at e748bc1) |
 | 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`) | signed off; `--release` PASS (30 checks); views written by `make eco-views` and passed by `scripts/check_views.py` (chain 7: 195 flops); the clean uninterrupted `make signoff` is open |
 
 Release 1.2 is the ECO layout of run r17, built by `make eco-final` at
@@ -128,12 +141,12 @@ check and the fault cases of the project's own checks, and ends with
 | command | what it does |
 |---|---|
 | `make synth` ... `make final` | release 1.1's flow stages, each saving its database under `build/natrolite_sne/` |
-| `make signoff` | release 1.1's flow and sign-off, the ECO of release 1.2 and its sign-off, and `scripts/own_checks.sh` on both; the last four lines give the verdicts |
+| `make signoff` | release 1.1's flow and sign-off, the ECO of release 1.2 and its sign-off, and `scripts/own_checks.sh` on both (`scripts/make_signoff.sh`); the last lines give each part's verdict, release 1.2 is not judged when its ECO build stopped, and the exit status is 0 only when both releases give SIGNOFF PASS and both own-check runs pass |
 | `make eco-tree`, `make eco-synth` | the patched tree in `build/eco/tree/` and its synthesis |
 | `make eco-field`, `make eco-final` | the ECO: plan, patch, placement, global route and repairs (`flow/eco_field.tcl`), then the held, repair and free routes (`flow/eco_route.tcl`) judged by `flow/eco_rerouted.py`, fill and GDS |
 | `make eco-rerouted-faults` | `flow/eco_rerouted.py` on the routed ECO and on three bad copies of it |
 | `make clock-arrival` | clock arrival at the moved leaves' sinks, release 1.1 against the ECO |
-| `make hold-classes HOLD_STAGE=cts`, `grt` or `final` (`HOLD_VARIANT=eco`) | the worst hold slack of each path class |
+| `make hold-classes HOLD_STAGE=cts`, `grt` or `final` (`HOLD_VARIANT=eco`, `HOLD_MODE=func` or `shift`) | the worst hold slack of each path class, and of the bank inputs against every other endpoint |
 | `make views`, `make eco-views` | the hand-off views and `scripts/check_views.py` |
 | `make scan-enable-report`, `make at-speed-report` | the scan enable's settling and the at-speed test pulses at SS |
 | `bash tests/run_check_faults.sh` | each own check failing on its bad inputs |
