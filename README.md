@@ -45,8 +45,8 @@ the same sign-off figures (`runs/r18_clean_signoff.rst`).
 Release 1.2 (the ECO of run r17, commit 67e77d9, on release 1.1's final
 database): the same bench, coverage and mutant figures on the patched RTL
 and netlists; setup +21.8 ps at SS; hold +5.8 ps at FF at the bank inputs
-(an estimate on the typical-only bank view), and +9.5 ps at FF between
-`core_clk` and `cfg_clk`, the worst other class (r17's `make hold-classes`);
+(an estimate on the typical-only bank view), and +9.5 ps at FF at every
+other endpoint (`u_axi_regs.axi_rdata[31]`, r18's ECO);
 89,801 cells placed, 75.1 mW, IR drop 2.73%, 83 cells added (goal at most 90), 31 removed (at
 most 31), 0 moved, 261 nets rerouted (at most 400), largest fanout 23;
 SIGNOFF PASS with 29 checks (`runs/r17_release_1_2.rst`).
@@ -74,14 +74,15 @@ Open:
   signed it off again with r13's figures (SIGNOFF PASS, 28 checks, own
   checks 8 of 8), then built release 1.2's ECO with r17's figures (free
   route taken, 83 nets new, 31 removed, 147 rerouted, two clock leaves
-  moved). It was stopped by hand during release 1.2's sign-off when its
-  time ran out, so release 1.2's verdicts and the exit status were not seen
+  moved). It was stopped by hand during release 1.2's sign-off, with 16 of
+  its checks passed and none failed, when its time ran out, so release 1.2's
+  verdicts and the exit status were not seen
   (`runs/r18_clean_signoff.rst`).
 - Hold at the bank inputs rests on the banks' typical-only view, whose flat
   50 ps hold check the flow uses at every corner, so the block's worst hold
   figure (+5.8 ps at FF) is an estimate with no fast view and no margin
   behind it. Every other endpoint of release 1.1 has at least +10.6 ps at
-  FF (r18), and release 1.2's worst other class has +9.5 ps (r17).
+  FF in release 1.1 and +9.5 ps in release 1.2 (r18).
 - The control mutants 91 and 102, which the sign-off bench does not kill
   (the bar is met), in `signoff/pending`.
 - The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS).
@@ -103,7 +104,7 @@ Open:
 |---|---|---|
 | 1.0 | r11, 293a15c | superseded: hold missed by 4.6 ps |
 | 1.1 | r13, c534f16; rebuilt by r18 at 621269f | signed off; `--release` PASS; views checked (r18's, written from the mode func constraints at e748bc1) |
-| 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`) | signed off; `--release` PASS (30 checks); views written by `make eco-views` and passed by `scripts/check_views.py` (chain 7: 195 flops); the clean uninterrupted `make signoff` is open |
+| 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`); rebuilt by r18 at 621269f | signed off (r17); `--release` PASS (30 checks, r17); views written by `make eco-views` from the mode func constraints and passed by `scripts/check_views.py` (r18's at b3091a7, chain 7: 195 flops); the clean `make signoff` did not reach release 1.2's verdicts |
 
 Release 1.2 is the ECO layout of run r17, built by `make eco-final` at
 commit 67e77d9 on release 1.1's final database, with the views and records
