@@ -26,4 +26,5 @@ r15    c73a806     1        ECO to GRT    -5.2                        +13.4  0  
 r16    2c626a3     1        ECO routing                                                0                          r16_release_1_2.rst
 r17    67e77d9     1        ECO sign-off  +21.8       0               +5.8   0         0        13,299            r17_release_1_2.rst
 r18    621269f     1        ECO routing   +21.8       0               +5.8   0         0        13,293            r18_clean_signoff.rst
+r19    2ab1422     1        sign-off      +21.8       0               +5.8   0         0        13,299            r19_make_signoff.rst
 =====  ==========  =======  ============  ==========  ==============  =====  ========  =======  ================  ====================================

@@ -18,7 +18,10 @@ final report. Release 1.2's ECO, from run r17, is in
 
 Release 1.1, run r13, commit c534f16, unless a row says otherwise. Run r18
 rebuilt it from a clean checkout of 621269f with `make signoff`, which wrote
-the same sign-off figures (`runs/r18_clean_signoff.rst`).
+the same sign-off figures (`runs/r18_clean_signoff.rst`). Run r19 ran
+`make signoff` to its end at 2ab1422 on r18's build: exit status 0, both
+releases SIGNOFF PASS, own checks 8 of 8 for each, figures unchanged
+(`runs/r19_make_signoff.rst`).
 
 | target | required | measured |
 |---|---|---|
@@ -66,23 +69,23 @@ Closed, with the commit that gave the figures:
   old sink), kept every trunk and clock port net, and gave SIGNOFF PASS with
   the ECO's goals met and the own checks 8 of 8. Hold by class after
   extraction is within 1.1 ps of release 1.1's.
+- `make signoff` exits 0 only when both releases give SIGNOFF PASS and both
+  own-check runs pass. Run r19 (2ab1422) ran it to its end in 1 h 57 min on
+  r18's build, in which no stage's inputs had changed since 621269f, so no
+  stage was rebuilt: release 1.1 SIGNOFF PASS with 28 checks, release 1.2
+  SIGNOFF PASS with 29, own checks 8 of 8 for each, exit status 0
+  (`runs/r19_make_signoff.rst`). No run has yet shown it exiting 1 on a
+  failed part, and no single `make signoff` has run from an empty build
+  folder to its exit status: r18 did so at 621269f but was stopped in
+  release 1.2's sign-off.
 
 Open:
 
-- The uninterrupted `make signoff` from a clean checkout, and its exit
-  status. Run r18 (a clean checkout of 621269f) rebuilt release 1.1 and
-  signed it off again with r13's figures (SIGNOFF PASS, 28 checks, own
-  checks 8 of 8), then built release 1.2's ECO with r17's figures (free
-  route taken, 83 nets new, 31 removed, 147 rerouted, two clock leaves
-  moved). It was stopped by hand during release 1.2's sign-off, with 16 of
-  its checks passed and none failed, when its time ran out, so release 1.2's
-  verdicts and the exit status were not seen
-  (`runs/r18_clean_signoff.rst`).
 - Hold at the bank inputs rests on the banks' typical-only view, whose flat
   50 ps hold check the flow uses at every corner, so the block's worst hold
   figure (+5.8 ps at FF) is an estimate with no fast view and no margin
-  behind it. Every other endpoint of release 1.1 has at least +10.6 ps at
-  FF in release 1.1 and +9.5 ps in release 1.2 (r18).
+  behind it. Every other endpoint has at least +10.6 ps at FF in release
+  1.1 and +9.5 ps in release 1.2 (r18).
 - The control mutants 91 and 102, which the sign-off bench does not kill
   (the bar is met), in `signoff/pending`.
 - The IR drop meets its 3% limit but not the 2.5% aim (2.73% on VSS).
@@ -103,8 +106,8 @@ Open:
 | release | build | state |
 |---|---|---|
 | 1.0 | r11, 293a15c | superseded: hold missed by 4.6 ps |
-| 1.1 | r13, c534f16; rebuilt by r18 at 621269f | signed off; `--release` PASS; views checked (r18's, written from the mode func constraints at e748bc1) |
-| 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`); rebuilt by r18 at 621269f | signed off (r17); `--release` PASS (30 checks, r17); views written by `make eco-views` from the mode func constraints and passed by `scripts/check_views.py` (r18's at b3091a7, chain 7: 195 flops); the clean `make signoff` did not reach release 1.2's verdicts |
+| 1.1 | r13, c534f16; rebuilt by r18 at 621269f | signed off (r13; again by `make signoff` in r19, 2ab1422); `--release` PASS (29 checks, r13 and r19); views checked (r18's, written from the mode func constraints at e748bc1) |
+| 1.2 | r17, 67e77d9: ECO on 1.1's final database (`eco/`, `signoff/natrolite_sne_eco.toml`); rebuilt by r18 at 621269f | signed off (r17; again by `make signoff` in r19, 2ab1422, on r18's build); `--release` PASS (30 checks, r17 and r19); views written by `make eco-views` from the mode func constraints and passed by `scripts/check_views.py` (r18's at b3091a7, chain 7: 195 flops) |
 
 Release 1.2 is the ECO layout of run r17, built by `make eco-final` at
 commit 67e77d9 on release 1.1's final database, with the views and records
