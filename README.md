@@ -76,8 +76,8 @@ Closed, with the commit that gave the figures:
   SIGNOFF PASS with 29, own checks 8 of 8 for each, exit status 0
   (`runs/r19_make_signoff.rst`). No run has yet shown it exiting 1 on a
   failed part, and no single `make signoff` has run from an empty build
-  folder to its exit status: r18 did so at 621269f but was stopped in
-  release 1.2's sign-off.
+  folder to its exit status: r18 started from one at 621269f and was
+  stopped in release 1.2's sign-off.
 
 Open:
 
